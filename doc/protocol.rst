@@ -122,10 +122,10 @@ Register access
 ---------------
 
 READ and WRITE carry one 16-bit register address and 32 bits of data. Address bits 15 to 12 select
-the clock domain (1 osc, 2 dp, 3 loop, 4 drv, 5 eth, 6 sram), bits 11 to 8 the unit within the
+the clock domain (1 osc, 2 dp, 3 loop, 4 drv, 5 eth), bits 11 to 8 the unit within the
 domain and bits 7 to 0 the register. Units document their registers in the interface
 specification. Unused addresses inside a domain read 0 and ignore writes. A domain number outside
-1 to 6 gives E_ADDRESS.
+1 to 5 gives E_ADDRESS.
 
 The engine passes an access to a domain through a four-phase request and acknowledge handshake
 with a tag, one access at a time. It raises the request only when both its own request and its
@@ -173,7 +173,7 @@ by the checks is not executed and not cached, and you may resend it with the sam
    0x04    E_SESSION   no        session not current, or OPEN not newer (body: current session)
    0x05    E_WINDOW    no        sequence number outside the window, or cache entry replaced
    0x06    E_SEQUENCE  no        an earlier request is missing (body: H)
-   0x10    E_ADDRESS   yes       domain field outside 1 to 6
+   0x10    E_ADDRESS   yes       domain field outside 1 to 5
    0x11    E_RESET     yes       target domain in reset
    0x12    E_CLOCK     yes       target domain's clock flagged stopped
    0x13    E_TIMEOUT   yes       access timed out, the domain has been reset

@@ -228,7 +228,8 @@ Any active source sets the latch and its own sticky cause bit. The latch drives 
 ``rail_en[3:0]`` and ``pwm_oe[3:0]`` low together through osc flops, and ``safe_fault`` (the latch
 itself) goes to the drive and loop domains through their synchronizers. The path from a synchronized
 fault to the pins contains only osc logic. A lane, rail, interlock or lock fault reaches the enables
-at the third osc edge after it is first sampled (56.9 ns at the slowest osc).
+at the second osc edge after the one that first samples it, within three osc periods of the change
+(56.9 ns at the slowest osc).
 
 The latch sets at the osc reset with cause bit 0, so the outputs stay safe after power-up until the
 host clears them. A clear (SAFE_CTRL bit 0 written as 1) takes effect only if no source is active

@@ -149,6 +149,9 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 15. **The MAC counts frames lost in its buffer at an eth_rx reset as accepted**, and frames that
     end within a few cycles of either reset may go uncounted.
 16. **The CI takes about 25 minutes** against the 20-minute aim, most of it in the unit stage.
+17. **The PHY management controller is not built:** mdc, mdio_out and mdio_oe are held low, so the
+    PHY's settings, such as the RGMII internal delays that the interface assumes, come from its
+    straps.
 
 ## Layout
 

@@ -53,7 +53,7 @@ class (`top->rootp->...`) are:
 | Ethernet PLL CLKOS2 (clk_sram, 100 MHz) | `rfg_top__DOT__eth_pll__DOT__CLKOS2` |
 | Ethernet PLL LOCK | `rfg_top__DOT__eth_pll__DOT__LOCK` |
 | Flash clock pin (read only) | `rfg_top__DOT__flash_clock__DOT__MCLK` |
-| DELAYF tap of lane n = 0 to 19, 5 per ADC (read only) | `rfg_top__DOT__lane__BRA__n__KET____DOT__delay__DOT__tap` |
+| DELAYF tap of lane n = 0 to 19, 5 per ADC, n = 5k + l, where l = 0 to 3 is the lane of adc_data[4k + l] and l = 4 the lane of adc_frame[k] (read only) | `rfg_top__DOT__lane__BRA__n__KET____DOT__delay__DOT__tap` |
 
 The harness must keep the phase relations of the device: a PLL's CLKOS rises with its CLKOP
 (every 3.5 CLKOP periods for the ADC PLLs, every 3 for the reference PLL), and CLKOS2 of the
