@@ -4,7 +4,7 @@
 nextpnr reports the worst routed path of every pair of unrelated clocks in its critical-path
 section. Every such pair must be listed in the crossing table, every listed pair must have a
 report line, and the reported delay must be within the bound. The worst path of a pair bounds
-every other path of that pair.
+every other path of that pair. A bound may not exceed one period of the faster clock of its pair.
 """
 import json
 import re
@@ -22,7 +22,10 @@ def clock_name(text):
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_crossings.py report.json crossings.tsv")
-    report = json.load(open(sys.argv[1]))
+    try:
+        report = json.load(open(sys.argv[1]))
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_crossings: cannot read the routed report: {error}")
     if "critical_paths" not in report:
         sys.exit("check_crossings: the report has no critical-path section")
 
@@ -38,6 +41,25 @@ def main():
                      "structure": fields[3], "seen": False})
 
     passed = failed = 0
+
+    # bound every row by one period of the faster clock of its pair, to the table's 0.01 ns
+    if "fmax" not in report:
+        sys.exit("check_crossings: the report has no fmax section")
+    periods = {clock_name(name): 1000.0 / figures["constraint"]
+               for name, figures in report["fmax"].items()}
+    for row in rows:
+        sides = [side for side in (row["from"], row["to"]) if side != "<async>"]
+        clocks = [name for name in periods if any(re.fullmatch(side, name) for side in sides)]
+        if not clocks:
+            print(f"FAIL {row['from']} -> {row['to']}: no constrained clock in the report")
+            failed += 1
+            continue
+        period = min(periods[name] for name in clocks)
+        if row["bound"] > period + 0.01:
+            print(f"FAIL {row['from']} -> {row['to']}: bound {row['bound']:.2f} ns above one period"
+                  f" of the faster clock ({period:.2f} ns)")
+            failed += 1
+
     for path in report["critical_paths"]:
         source, target = clock_name(path["from"]), clock_name(path["to"])
         if source == target:

@@ -20,6 +20,9 @@ REF_CLK_MHZ = 27.12
 ADC_BIT_CLK_MHZ = 284.76
 ETH_CLK_MHZ = 125.0
 
+# OSCG at the top of its +/-15 % range around 62 MHz (specification, Safety and resets)
+OSC_MAX_MHZ = 71.3
+
 # (port, pin, io_type, direction, clock, rule, meaning)
 # rule: pclk, gpll:<corner>, lvds_in, lvds_out, oddr71, config:<function> or ""
 # ADCs 0 and 1 share bank 7, because the left CLKDIVF 0 and 1 reach only ECLK 0 and 1 of a
@@ -254,6 +257,9 @@ def lpf_text(rows):
     out.append("# board clocks")
     for port, mhz, meaning in FREQUENCIES:
         out.append(f'FREQUENCY PORT "{port}" {mhz:.2f} MHz;')
+    out.append("")
+    out.append("# internal oscillator, timed at its fastest")
+    out.append(f'FREQUENCY NET "clk_osc" {OSC_MAX_MHZ:.1f} MHz;')
     out.append("")
 
     titles = [("ref", "reference clock"), ("adc", "ADC lanes and bit clocks"),

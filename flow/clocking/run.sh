@@ -45,7 +45,8 @@ expect "drive edge 284.8 MHz through ECLKSYNCB" "Derived frequency constraint of
 expect "clk_drv 81.4 MHz through CLKDIVF" "Derived frequency constraint of 81.4 MHz for net clk_drv$"
 expect "clk_dp 94.9 MHz from CLKOS" "Derived frequency constraint of 94.9 MHz for net clk_dp$"
 expect "clk_loop 47.5 MHz from CLKOS2" "Derived frequency constraint of 47.5 MHz for net clk_loop$"
-expect "clk_osc 62.0 MHz from OSCG" "Derived frequency constraint of 62.0 MHz for net clk_osc$"
+expect "clk_osc constrained at 71.3 MHz, the fastest OSCG" "constraining clock net 'clk_osc' to 71.30 MHz"
+expect "clk_osc meets timing at 71.3 MHz" "Max frequency for clock +'clk_osc'.*PASS at 71.30 MHz"
 for k in 0 1 2 3; do
     expect "adc $k edge 284.8 MHz through ECLKSYNCB" "Derived frequency constraint of 284.8 MHz for net adc_edge\[$k\]\\\$eclk"
     expect "adc $k lane 81.4 MHz" "Derived frequency constraint of 81.4 MHz for net adc_lane\[$k\]$"
