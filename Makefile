@@ -66,11 +66,16 @@ pack: synth
 
 pnr: synth
 	@for v in $(VARIANTS); do \
-	  scripts/stage pnr-$$v-$(SEED) build/synth/rfg_$$v.json $(LPF) flow/pnr.sh -- scripts/pnr.sh $$v route $(SEED) || exit 1; \
+	  scripts/stage pnr-$$v-$(SEED) build/synth/rfg_$$v.json $(LPF) constraints/crossings.tsv scripts/pnr.sh \
+	    scripts/timing_summary.py scripts/hold_check.py scripts/check_crossings.py \
+	    -- scripts/pnr.sh $$v route $(SEED) || exit 1; \
 	done
 
 crossings:
-	@for v in $(VARIANTS); do $(PYTHON) scripts/check_crossings.py build/pnr/$$v-$(SEED)/report.json constraints/crossings.tsv || exit 1; done
+	@status=0; for v in $(VARIANTS); do for s in $(SEEDS); do \
+	  echo "crossings $$v seed $$s"; \
+	  $(PYTHON) scripts/check_crossings.py build/pnr/$$v-$$s/report.json constraints/crossings.tsv || status=1; \
+	done; done; exit $$status
 
 # the top-level testbench has just passed on this tree in the test command
 mutants:
@@ -92,8 +97,8 @@ full: model-lib
 release:
 	$(MAKE) test VARIANTS="A"
 	$(MAKE) full
-	@for s in $(SEEDS); do $(MAKE) pnr SEED=$$s & done; wait
-	$(MAKE) crossings
+	$(MAKE) synth
+	scripts/seeds.sh "$(SEEDS)" $(MAKE) --no-print-directory pnr SEED={}
 	$(MAKE) fourstate
 	$(MAKE) model
 

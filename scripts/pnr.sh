@@ -30,11 +30,20 @@ case $mode in
       --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log" \
       --textcfg "$out/rfg.config" --write "$out/routed.json" -q || status=$?
     echo "route $variant seed $seed: nextpnr exit ${status:-0} after $(( $(date +%s) - start )) s"
+
+    # report clocks, hold and crossings, each one even when an earlier one fails
+    set +e
     ${PYTHON:-/usr/bin/python3} scripts/timing_summary.py "$out/report.json" | tee "$out/summary.txt"
+    clocks=${PIPESTATUS[0]}
     ${PYTHON:-/usr/bin/python3} scripts/hold_check.py "$out/nextpnr.log" | tee -a "$out/summary.txt"
     hold=${PIPESTATUS[0]}
+    ${PYTHON:-/usr/bin/python3} scripts/check_crossings.py "$out/report.json" constraints/crossings.tsv \
+      | tee "$out/crossings.txt"
+    crossings=${PIPESTATUS[0]}
     [ "${status:-0}" -ne 0 ] && exit "$status"
-    exit "$hold"
+    [ "$clocks" -ne 0 ] && exit "$clocks"
+    [ "$hold" -ne 0 ] && exit "$hold"
+    exit "$crossings"
     ;;
   *) echo "pnr: unknown mode $mode" >&2; exit 2 ;;
 esac

@@ -31,6 +31,7 @@ def main():
             available = report["utilization"][kind]["available"]
             print(f"{kind:14s} {used:7d} / {available:7d}")
     print(f"\n{failed} clocks missed")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":
