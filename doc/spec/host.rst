@@ -379,8 +379,10 @@ When ``rtl/eth/eth_mac.v`` exists the frames pass through it at the GMII byte le
 corrupted frame is dropped by the MAC's own FCS check. The C++ harness stands in for the
 calibration store (staging tables, busy time, status image) and for the trace unit (ring, writer,
 trigger, freeze, the reader's three checks), and holds a reference model of the protocol. The
-model takes every frame the engine takes and predicts every response byte for byte.
-``tb/unit/host_engine/laps/run.sh`` replays the two cases that need a lap of the sequence number,
+model takes every frame the engine takes and predicts every response byte for byte. After the
+whole run at 62 MHz it repeats the register traffic, the domain resets and the late-write time-out
+with the oscillator at 52.7 and 71.3 MHz, and times every time-out against 1024 periods of the
+oscillator in use. ``tb/unit/host_engine/laps/run.sh`` replays the two cases that need a lap of the sequence number,
 65,535 requests each, and the first-cycle check, with a MAC stand-in in the harness. The first
 script runs in about 30 s and the second in about 55 s, builds included.
 

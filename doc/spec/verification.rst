@@ -198,8 +198,10 @@ Full-length runs
 Not covered
 ~~~~~~~~~~~
 
-* The time-out of a register access and the closed crossing after it are checked in
-  ``tb/unit/host_engine`` only. Here every access is answered.
+* Every access is answered here. The time-out of a register access and the closed crossing after
+  it are checked only in ``tb/unit/host_engine``, which runs its register traffic, its domain
+  resets and the late-write time-out case with the oscillator at 62, 52.7 and 71.3 MHz and
+  requires each time-out to end exactly 1024 osc cycles after the osc side took the request.
 * The ``adc`` reset cases access the ADC status registers in dp, because the ADC lane domain
   has no register port.
 * Variant B, the pulse gate, the SRAM and trace capture and the flash are not exercised.

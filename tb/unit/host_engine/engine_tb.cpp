@@ -30,6 +30,10 @@ namespace {
 constexpr int kDomains = 4;  // osc, dp, loop, drv
 const char* const kDomainNames[kDomains] = {"osc", "dp", "loop", "drv"};
 
+// OSCG frequency of the next bench, and the register time-out in its cycles
+double oscillator_mhz = 62.0;
+constexpr int kTimeoutCycles = 1024;
+
 enum { kEthRx, kEth, kOsc, kDp, kLoop, kDrv, kClocks };
 
 struct Clock {
@@ -54,8 +58,9 @@ std::string format(const char* f, ...) {
 struct Tally {
   int passed = 0;
   int failed = 0;
+  std::string prefix;
   void check(bool ok, const std::string& text) {
-    std::printf("%s %s (%.1f s)\n", ok ? "PASS" : "FAIL", text.c_str(),
+    std::printf("%s %s%s (%.1f s)\n", ok ? "PASS" : "FAIL", prefix.c_str(), text.c_str(),
                 static_cast<double>(std::clock()) / CLOCKS_PER_SEC);
     std::fflush(stdout);
     ok ? ++passed : ++failed;
@@ -78,9 +83,9 @@ struct Pre {
 
 class Bench {
  public:
-  explicit Bench(uint32_t seed, double osc_mhz = 62.0)
-      : mac_(seed * 7 + 1), cal_(seed * 7 + 2), trace_(seed * 7 + 3), link_up_(seed * 7 + 4),
-        link_down_(seed * 7 + 5) {
+  explicit Bench(uint32_t seed, double frequency_mhz = oscillator_mhz)
+      : osc_mhz(frequency_mhz), mac_(seed * 7 + 1), cal_(seed * 7 + 2), trace_(seed * 7 + 3),
+        link_up_(seed * 7 + 4), link_down_(seed * 7 + 5) {
     top_ = new Vengine_tb;
     const double mhz[kClocks] = {125.0 * (1 + 80e-6), 125.0, osc_mhz, 94.92, 47.46, 81.36};
     const double phase[kClocks] = {1700.0, 300.0, 2900.0, 1100.0, 4100.0, 700.0};
@@ -149,6 +154,16 @@ class Bench {
   double flag_after_stop_us = 0.3;
   double clear_after_start_us = 0.5;
 
+  const double osc_mhz;
+
+  // register time-outs, each from the osc cycle that took the request to xing_timeout
+  struct Timeout {
+    int domain;
+    long cycles;
+    double ns;
+  };
+  std::vector<Timeout> timeouts;
+
   // ---- time
   void step() {
     double t = 1e300;
@@ -162,6 +177,8 @@ class Bench {
     const bool eth_rise = toggles[kEth] && !clocks_[kEth].level;
     Pre pre;
     if (eth_rise) sample(pre);
+    const bool osc_rise = toggles[kOsc] && !clocks_[kOsc].level;
+    const bool take = osc_rise && top_->xing_take;
 
     bool rose[kClocks] = {};
     for (int c = 0; c < kClocks; ++c) {
@@ -189,6 +206,18 @@ class Bench {
     top_->eval();
 
     if (eth_rise) eth_edge(pre);
+
+    // time the osc side from the take to the time-out
+    if (osc_rise) ++osc_edges_;
+    if (take) {
+      take_edge_ = osc_edges_;
+      take_ps_ = now_ps_;
+    }
+    const unsigned timed_out = top_->xing_timeout;
+    for (int d = 0; d < kDomains; ++d)
+      if (((timed_out & ~timed_out_) >> d) & 1u)
+        timeouts.push_back({d, osc_edges_ - take_edge_, (now_ps_ - take_ps_) * 1e-3});
+    timed_out_ = timed_out;
 #ifdef WITH_MAC
     if (rose[kEthRx]) {
       uint8_t data;
@@ -489,6 +518,9 @@ class Bench {
   Vengine_tb* top_ = nullptr;
   Clock clocks_[kClocks];
   int64_t now_ps_ = 0;
+  long osc_edges_ = 0, take_edge_ = 0;
+  int64_t take_ps_ = 0;
+  unsigned timed_out_ = 0;
   std::vector<uint8_t> rx_frame_, tx_frame_;
   int64_t cycles_out_of_reset_ = 1 << 30;
   std::deque<Taken> taken_;
@@ -1514,6 +1546,7 @@ void replay(Tally& tally, const std::string& path) {
   std::map<uint16_t, uint16_t> last_sequence;
   std::string line, failure;
   int line_number = 0, checks = 0;
+  bool timeout_expected = false;
 
   while (std::getline(file, line) && failure.empty()) {
     ++line_number;
@@ -1598,6 +1631,7 @@ void replay(Tally& tally, const std::string& path) {
       bool good = r.session == q.session && r.sequence == q.sequence && r.opcode == (q.opcode | 0x80);
       bool status_ok = false;
       for (int code : allowed) status_ok = status_ok || code == r.status;
+      if (allowed.size() == 1 && allowed[0] == kTimeoutError) timeout_expected = true;
       if (f.count("data") && r.data() != number(f["data"])) good = false;
       if (f.count("current") && r.field16(0) != number(f["current"])) good = false;
       std::string why;
@@ -1680,61 +1714,117 @@ void replay(Tally& tally, const std::string& path) {
 
   b.run_us(2.0);
   if (failure.empty() && !scoreboard_clean(b)) failure = scoreboard_text(b);
+
+  // every time-out after exactly its count of osc cycles at the frequency in use
+  std::string timing;
+  const double expected_ns = kTimeoutCycles * 1e3 / b.osc_mhz;
+  if (failure.empty() && timeout_expected && b.timeouts.empty())
+    failure = "E_TIMEOUT answered but no time-out seen at xing_timeout";
+  for (const Bench::Timeout& t : b.timeouts) {
+    timing += format(", %s time-out after %ld osc cycles, %.1f ns", kDomainNames[t.domain], t.cycles, t.ns);
+    if (failure.empty() && (t.cycles != kTimeoutCycles || std::fabs(t.ns - expected_ns) > 0.01))
+      failure = format("%s time-out after %ld osc cycles, %.1f ns, expected %d cycles, %.1f ns at %.1f MHz",
+                       kDomainNames[t.domain], t.cycles, t.ns, kTimeoutCycles, expected_ns, b.osc_mhz);
+  }
+
   tally.check(failure.empty(), failure.empty() ? format("case %s: to its end, %d checks and %ld responses against "
-                                                        "the model",
-                                                        name.c_str(), checks, b.compared)
+                                                        "the model%s",
+                                                        name.c_str(), checks, b.compared, timing.c_str())
                                                : "case " + name + ": " + failure);
 }
 
 }  // namespace
 
-void replay_cases(Tally& tally, const std::string& folder, bool laps) {
+const std::vector<std::string> short_cases = {
+    "late_acknowledge", "r7_dead_clock", "timeout_late_write", "stale_response", "back_to_back_duplicate",
+    "restart_window", "stale_open", "trace_freeze_pretrigger", "trace_overwritten_during_read",
+    "trace_record_being_written"};
+const std::vector<std::string> lap_cases = {"sequence_lap", "flushed_entry"};
+
+void replay_cases(Tally& tally, const std::string& folder, const std::vector<std::string>& names, bool laps) {
   std::printf("engine: protocol cases%s\n", laps ? " with a lap of the sequence number" : "");
-  const std::vector<std::string> short_cases = {
-      "late_acknowledge", "r7_dead_clock", "timeout_late_write", "stale_response", "back_to_back_duplicate",
-      "restart_window", "stale_open", "trace_freeze_pretrigger", "trace_overwritten_during_read",
-      "trace_record_being_written"};
-  const std::vector<std::string> lap_cases = {"sequence_lap", "flushed_entry"};
-  for (const std::string& file : laps ? lap_cases : short_cases) replay(tally, folder + "/" + file + ".txt");
+  for (const std::string& file : names) replay(tally, folder + "/" + file + ".txt");
+}
+
+std::vector<std::string> split(const std::string& list) {
+  std::vector<std::string> items;
+  std::stringstream in(list);
+  std::string item;
+  while (std::getline(in, item, ','))
+    if (!item.empty()) items.push_back(item);
+  return items;
+}
+
+struct Options {
+  std::string cases = "tests/cases/protocol";
+  std::string sections = "sessions,registers,calibration,trace,random,resets,eth,first,cases,laps";
+  std::vector<std::string> case_names = short_cases;
+  uint32_t seed = 1;
+  int requests = 3000;
+};
+
+void run_sections(Tally& tally, const Options& options) {
+  auto want = [&](const char* name) {
+    return ("," + options.sections + ",").find(std::string(",") + name + ",") != std::string::npos;
+  };
+  std::printf("engine: oscillator at %.1f MHz\n", oscillator_mhz);
+  if (want("sessions")) check_sessions(tally);
+  if (want("registers")) check_registers(tally);
+  if (want("calibration")) check_calibration(tally);
+  if (want("trace")) check_trace(tally);
+  if (want("random")) check_random(tally, options.seed, options.requests);
+  if (want("resets")) check_domain_resets(tally, options.seed + 1);
+  if (want("eth")) check_eth_resets(tally, options.seed + 2);
+#ifndef WITH_MAC
+  if (want("first")) check_first_cycle(tally);
+#endif
+  if (want("cases")) replay_cases(tally, options.cases, options.case_names, false);
+  if (want("laps")) replay_cases(tally, options.cases, lap_cases, true);
 }
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Tally tally;
-  std::string cases = "tests/cases/protocol";
-  std::string sections = "sessions,registers,calibration,trace,random,resets,eth,first,cases,laps";
-  uint32_t seed = 1;
-  int requests = 3000;
+  Options options;
+  std::vector<double> corners;
+  Options corner;
+  corner.sections.clear();
   for (int n = 1; n < argc; ++n) {
     const std::string arg = argv[n];
+    if (arg[0] == '+') continue;
     const size_t eq = arg.find('=');
     const std::string key = arg.substr(0, eq), value = eq == std::string::npos ? "" : arg.substr(eq + 1);
-    if (key == "cases") cases = value;
-    else if (key == "sections") sections = value;
-    else if (key == "seed") seed = static_cast<uint32_t>(std::strtoul(value.c_str(), nullptr, 0));
-    else if (key == "requests") requests = std::atoi(value.c_str());
+    if (key == "cases") options.cases = value;
+    else if (key == "sections") options.sections = value;
+    else if (key == "seed") options.seed = static_cast<uint32_t>(std::strtoul(value.c_str(), nullptr, 0));
+    else if (key == "requests") options.requests = std::atoi(value.c_str());
+    else if (key == "osc") oscillator_mhz = std::strtod(value.c_str(), nullptr);
+    else if (key == "corners")
+      for (const std::string& mhz : split(value)) corners.push_back(std::strtod(mhz.c_str(), nullptr));
+    else if (key == "corner_sections") corner.sections = value;
+    else if (key == "corner_cases") corner.case_names = split(value);
+    else {
+      std::printf("engine: unknown argument %s\n0 passed, 1 failed\n", arg.c_str());
+      return 1;
+    }
   }
-  auto want = [&](const char* name) {
-    return ("," + sections + ",").find(std::string(",") + name + ",") != std::string::npos;
-  };
 #ifdef WITH_MAC
   std::printf("engine: frames pass through eth_mac at the byte level\n");
 #else
   std::printf("engine: frames pass through the MAC stand-in of the harness\n");
 #endif
 
-  if (want("sessions")) check_sessions(tally);
-  if (want("registers")) check_registers(tally);
-  if (want("calibration")) check_calibration(tally);
-  if (want("trace")) check_trace(tally);
-  if (want("random")) check_random(tally, seed, requests);
-  if (want("resets")) check_domain_resets(tally, seed + 1);
-  if (want("eth")) check_eth_resets(tally, seed + 2);
-#ifndef WITH_MAC
-  if (want("first")) check_first_cycle(tally);
-#endif
-  if (want("cases")) replay_cases(tally, cases, false);
-  if (want("laps")) replay_cases(tally, cases, true);
+  run_sections(tally, options);
+
+  // the crossings again at the oscillator's tolerance corners
+  corner.cases = options.cases;
+  corner.seed = options.seed;
+  corner.requests = options.requests;
+  for (const double mhz : corners) {
+    oscillator_mhz = mhz;
+    tally.prefix = format("osc %.1f MHz: ", mhz);
+    run_sections(tally, corner);
+  }
 
   std::printf("%d passed, %d failed\n", tally.passed, tally.failed);
   return tally.failed ? 1 : 0;

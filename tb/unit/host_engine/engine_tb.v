@@ -75,6 +75,7 @@ module engine_tb (
 
     // domain buses
     output [3:0]   xing_timeout,
+    output         xing_take,
     output [3:0]   domain_rst,
     output [3:0]   port_req_seen,
     output [3:0]   port_ack,
@@ -219,6 +220,9 @@ module engine_tb (
     assign port_req_seen = {hub.drv_port.req_seen, hub.loop_port.req_seen, hub.dp_port.req_seen,
                             hub.osc_port.req_seen};
     assign port_ack = {hub.drv_port.ack, hub.loop_port.ack, hub.dp_port.ack, hub.osc_port.ack};
+
+    // osc side takes a request, where the time-out starts
+    assign xing_take = hub.request_valid && hub.access_state == 2'd0;
 
     // Register files at the latencies of rfg_fixed, and the flash unit's registers on the local bus
     tb_registers #(.LAT(2)) osc_registers (

@@ -12,6 +12,8 @@ else
   build_engine_tb build/tb/host_engine
 fi
 
-echo "engine: running"
+# Repeat the crossings at the OSCG tolerance corners, since osc paces the handshakes and the time-out
+echo "engine: running at 62 MHz, then the crossings at 52.7 and 71.3 MHz"
 build/tb/host_engine/engine_tb cases=tests/cases/protocol \
-  sections=sessions,registers,calibration,trace,random,resets,eth,cases "$@"
+  sections=sessions,registers,calibration,trace,random,resets,eth,cases \
+  corners=52.7,71.3 corner_sections=registers,resets,cases corner_cases=timeout_late_write "$@"
