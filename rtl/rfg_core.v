@@ -1,6 +1,7 @@
 // Controller core
 module rfg_core #(
-    parameter VARIANT = "A"
+    parameter VARIANT = "A",
+    parameter PHY_RESET_LOG2 = 20
 ) (
     input  [3:0]   clk_adc,
     input          clk_drv,
@@ -73,7 +74,7 @@ module rfg_core #(
     wire [11:0]  loop_reg_addr;
     wire [31:0]  loop_reg_wdata, loop_reg_rdata;
 
-    rfg_fixed fixed (
+    rfg_fixed #(.PHY_RESET_LOG2(PHY_RESET_LOG2)) fixed (
         .clk_adc(clk_adc), .clk_drv(clk_drv), .clk_dp(clk_dp), .clk_loop(clk_loop),
         .clk_eth(clk_eth), .clk_eth_rx(clk_eth_rx), .clk_sram(clk_sram), .clk_osc(clk_osc),
         .ref_div(ref_div), .pll_lock(pll_lock), .adc_word(adc_word),

@@ -1,5 +1,7 @@
 // Fixed part
-module rfg_fixed (
+module rfg_fixed #(
+    parameter PHY_RESET_LOG2 = 20
+) (
     input  [3:0]   clk_adc,
     input          clk_drv,
     input          clk_dp,
@@ -416,6 +418,7 @@ module rfg_fixed (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  clock_fail;
     wire [8:0]  domain_in_reset;
+    wire        host_eth_reset;
     wire [3:0]  xing_timeout;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [31:0] safety_rdata;
@@ -439,7 +442,7 @@ module rfg_fixed (
         .reset_seen_async(reset_seen),
         .rst_req_adc(rst_req_adc), .rst_req_dp(rst_req_dp), .rst_req_loop(rst_req_loop),
         .rst_req_drv(rst_req_drv), .rst_req_eth(rst_req_eth), .rst_req_sram(rst_req_sram),
-        .domain_in_reset(domain_in_reset),
+        .domain_in_reset(domain_in_reset), .host_eth_reset(host_eth_reset),
         .reg_req(osc_reg_req), .reg_we(osc_reg_we), .reg_addr(osc_reg_addr),
         .reg_wdata(osc_reg_wdata), .reg_rdata(safety_rdata)
     );
@@ -651,6 +654,16 @@ module rfg_fixed (
     assign mdc = 1'b0;
     assign mdio_out = 1'b0;
     assign mdio_oe = 1'b0;
-    assign phy_rst_n = !rst_eth;
+
+    // ------------------------------------------------------------------
+    // PHY reset
+    // ------------------------------------------------------------------
+
+    // Time the pulse in osc, apart from the eth reset, because the Ethernet PLL runs on the PHY's
+    // own clock, which the PHY may stop while it is held in reset. The pulse starts when the
+    // host sets the eth reset bit of RESET_CTRL.
+    phy_reset #(.WIDTH_LOG2(PHY_RESET_LOG2)) phy_pulse (
+        .clk(clk_osc), .rst(rst_osc), .host_reset(host_eth_reset), .phy_rst_n(phy_rst_n)
+    );
 
 endmodule

@@ -125,7 +125,7 @@ def plan():
             ("rgmii_tx_ctl", "AD26", "out", "clk_eth", "RGMII transmit control"),
             ("mdc", "AC26", "out", "clk_eth", "PHY management clock"),
             ("mdio", "AB26", "inout", "clk_eth", "PHY management data"),
-            ("phy_rst_n", "AA26", "out", "clk_eth", "PHY reset, low active")]:
+            ("phy_rst_n", "AA26", "out", "clk_osc", "PHY reset, low active")]:
         add(name, pin, "LVCMOS33", direction, clock, "", meaning, "eth")
 
     # configuration flash, clock through USRMCLK

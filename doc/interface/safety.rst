@@ -95,7 +95,7 @@ specification.
      - 0
      - host reset per domain index, 1 holds the domain in reset. Bit 7 (eth) clears itself once
        RESET_STATUS shows the eth reset, because the host reaches this register through the eth
-       domain
+       domain. A write with bit 7 set also starts the PHY reset pulse (Pins and ports, PHY reset)
    * - 0x21
      - RESET_FORCED
      - [8:0]

@@ -293,6 +293,39 @@ which clocks are flagged. The host reset bit of the eth domain clears itself in 
 ``domain_in_reset[7]`` is seen high, so an eth reset requested over the link is a pulse that ends
 without another write.
 
+PHY reset
+~~~~~~~~~
+
+``phy_reset`` drives ``phy_rst_n`` from clk_osc, apart from the domain resets, because the Ethernet
+PLL runs on the PHY's own clock and a PHY may keep that clock stopped while its reset is held. It
+holds ``phy_rst_n`` low during rst_osc and for 2^WIDTH_LOG2 osc cycles after its release, and a
+rising edge of ``host_reset`` starts the count again with ``phy_rst_n`` low. ``host_reset`` is the
+eth bit of RESET_CTRL, so the write that starts the eth reset also starts the PHY reset. ``WIDTH_LOG2`` is the parameter ``PHY_RESET_LOG2`` of ``rfg_top`` (20, a pulse
+of 14.7 to 19.9 ms over the osc range).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - clk_osc and rst_osc
+   * - ``host_reset``
+     - in
+     - host request, a level in osc. A level that is already high when ``rst`` falls is not an
+       edge.
+   * - ``phy_rst_n``
+     - out
+     - PHY reset, low active, from a flop
+
+``tb/unit/phy_reset/run.sh`` runs the module at the image's width of 2^20 cycles: the pulse after
+rst, a request of one cycle, a request held high, requests during a pulse and an osc reset in
+mid-pulse (21 checks). ``tb/unit/phy_reset/mutants.sh`` runs the same testbench on five broken
+copies of the module and expects each to fail.
+
 Pins
 ~~~~
 

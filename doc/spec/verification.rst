@@ -31,12 +31,14 @@ coincide exactly in the simulation.
    * - OSCG
      - 8.06 ns (62 MHz), settable
      - ``clk_osc``
-   * - Ethernet PLL
+   * - PHY and Ethernet PLL
      - 1 ns
-     - ``clk_eth``, the 90 degree transmit clock and ``clk_sram``
+     - ``phy_clk125`` while the PHY runs, and from it ``clk_eth``, the 90 degree transmit clock and
+       ``clk_sram``, with LOCK after 16 PHY clock periods and lost 3 periods after that clock
+       stops while the VCO runs on
    * - RGMII receive
      - 4 ns
-     - ``rgmii_rxc``
+     - ``rgmii_rxc`` while the PHY runs
 
 Each ADC sends the plant's samples at bit level, 12-bit two's complement, MSB first, lane 0 with
 bits 11 to 6 and the frame lane high for the first three bits, through the lane model of
@@ -63,7 +65,14 @@ the response frame from the transmit pins, so every access crosses the MAC, the 
 as it would from a host. ``write_after_reset`` and ``read_after_reset`` send the request at once
 behind a reset release and again on every reset error, so the access lands in the first cycle the
 domain takes it. ``write_resetting_link`` sends the write that resets the eth domain and waits for
-that reset to rise and clear by itself, since its own answer may be lost.
+that reset to rise and clear by itself and for the PHY's link to return, since its own answer may
+be lost.
+
+The PHY model stops both of its clocks while ``phy_rst_n`` is low and starts them 1 us after the
+release. The host sends its frames only from 1 us after that, when the PHY reports its link.
+Every scenario therefore starts through the PHY's reset, and the Ethernet PLL cannot lock before
+that reset ends. ``tb/top/build.sh`` shortens the pulse from 2^20 to 2^10 osc cycles (16.5 us at
+62 MHz) with ``-GPHY_RESET_LOG2=10`` and gives the bench the same value.
 
 Model comparison
 ~~~~~~~~~~~~~~~~
@@ -156,17 +165,19 @@ registers and activates them, and starts the four loops. The whole run takes und
      - Simulated
      - Checks
    * - ``closed``
-     - 0.7 ms
+     - 1.6 ms
      - ramps to 1000, 500, 200 and 50 W, setpoint ramps to 700 and 80 W, R1 (every demodulator
        and power output equal to the model while the phase loops move F), R2 at F near F0, R5 for
        a 10 us arc, no blank on the other outputs
    * - ``resets``
-     - 2.9 ms
-     - each of dp, loop, drv, adc0 to adc3 and eth reset alone through RESET_CTRL in mid-traffic,
-       the affected drives silent within 1 us, an access in the first cycle after the reset, and
-       all four outputs back within 2 %
+     - 2.6 ms
+     - the PHY's reset at power-up (released by itself with the Ethernet PLL unlocked, at least
+       2^10 osc cycles, the host answered after it), each of dp, loop, drv, adc0 to adc3 and eth
+       reset alone through RESET_CTRL in mid-traffic, the affected drives silent within 1 us, an
+       access in the first cycle after the reset, the PHY pulse of 2^10 osc cycles after the eth
+       reset with the PHY's clocks stopped, and all four outputs back within 2 %
    * - ``clocks``
-     - 0.7 ms
+     - 1.5 ms
      - stalls (ADC 1 wandering 48 ns peak to peak, FIFO level range and no level fault), a
        corrupted frame bit on ADC 3 (safe state, relock, frame loss counted, host clear), each ADC
        bit clock stopped in turn and the reference stopped (R3, time to drive and rail enables low

@@ -1,7 +1,8 @@
 // RF generator controller top level
 
 module rfg_top #(
-    parameter VARIANT = "A"
+    parameter VARIANT = "A",
+    parameter PHY_RESET_LOG2 = 20
 ) (
     // ADC lanes and bit clocks
     input  wire [3:0]  adc_clk,
@@ -188,7 +189,7 @@ module rfg_top #(
     wire [3:0]   core_bw_n;
     wire         flash_sck;
 
-    rfg_core #(.VARIANT(VARIANT)) core (
+    rfg_core #(.VARIANT(VARIANT), .PHY_RESET_LOG2(PHY_RESET_LOG2)) core (
         .clk_adc(clk_adc), .clk_drv(clk_drv), .clk_dp(clk_dp), .clk_loop(clk_loop),
         .clk_eth(clk_eth), .clk_eth_rx(clk_eth_rx), .clk_sram(clk_sram), .clk_osc(clk_osc),
         .ref_div(ref_div), .pll_lock(pll_lock), .adc_word(adc_word),

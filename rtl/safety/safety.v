@@ -30,6 +30,7 @@ module safety (
     output            rst_req_eth,
     output            rst_req_sram,
     output     [8:0]  domain_in_reset,
+    output            host_eth_reset,
 
 
     input             reg_req,
@@ -84,6 +85,7 @@ module safety (
     reg [11:0]  mon_window;
     reg [191:0] mon_bounds;
     reg [8:0]   host_reset;
+    assign host_eth_reset = host_reset[7];
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

@@ -737,18 +737,64 @@ void Bench::step() {
     r->rfg_top__DOT__oscillator__DOT__OSC = level;
   }
 
-  // Ethernet and SRAM PLL
+  // PHY clock, in whole periods from a rising edge once the PHY runs to the next low level once
+  // it is held in reset
   const bool eth_edge = eth_.time_ps(eth_tick_) == t;
   if (eth_edge) {
-    const int64_t i = eth_tick_++;
-    r->rfg_top__DOT__eth_pll__DOT__CLKOP = (i % 8) < 4;
-    r->rfg_top__DOT__eth_pll__DOT__CLKOS = ((i + 6) % 8) < 4;
-    r->rfg_top__DOT__eth_pll__DOT__CLKOS2 = (i % 10) < 5;
-    r->rfg_top__DOT__eth_pll__DOT__LOCK = i >= 128;
-    top_->phy_clk125 = (i % 8) < 4;
+    const int64_t i = eth_tick_;
+    if (!clock_on_ && phy_on_ && i % 8 == 0) {
+      clock_on_ = true;
+      clock_start_tick_ = i;
+    }
+    if (clock_on_ && !phy_on_ && (i % 8 == 4 || !top_->phy_clk125)) {
+      clock_on_ = false;
+      clock_stop_tick_ = i;
+    }
+    const uint8_t level = clock_on_ && (i % 8) < 4;
+    if (level && !top_->phy_clk125) {
+      PhyPulse& pulse = phy_pulses_.back();
+      if (!phy_pin_) ++pulse.clock_rises;
+      if (pulse.rise_ps >= 0 && pulse.clock_first_ps < 0) pulse.clock_first_ps = t;
+      clock_last_ps_ = t;
+    }
+    top_->phy_clk125 = level;
   }
+
+  // Ethernet and SRAM PLL on the PHY clock: the VCO starts after two input periods and runs on
+  // when the input stops, LOCK rises after 16 input periods and falls 3 periods after it stops
+  if (eth_edge) {
+    const int64_t i = eth_tick_++;
+    if (clock_on_ && i - clock_start_tick_ >= 16 && i % 40 == 0) pll_running_ = true;
+    if (clock_on_ && i - clock_start_tick_ >= 128) pll_locked_ = true;
+    if (!clock_on_ && clock_stop_tick_ >= 0 && i - clock_stop_tick_ >= 24) pll_locked_ = false;
+    if (pll_running_) {
+      r->rfg_top__DOT__eth_pll__DOT__CLKOP = (i % 8) < 4;
+      r->rfg_top__DOT__eth_pll__DOT__CLKOS = ((i + 6) % 8) < 4;
+      r->rfg_top__DOT__eth_pll__DOT__CLKOS2 = (i % 10) < 5;
+    }
+    r->rfg_top__DOT__eth_pll__DOT__LOCK = pll_locked_;
+  }
+
+  // RGMII receive clock of the PHY, started and stopped like phy_clk125
   const bool rxc_edge = rxc_.time_ps(rxc_tick_) == t;
-  if (rxc_edge) top_->rgmii_rxc = (rxc_tick_++ % 2) == 0;
+  bool rxc_toggled = false;
+  if (rxc_edge) {
+    const int64_t j = rxc_tick_++;
+    if (!rxc_on_ && phy_on_ && j % 2 == 0) {
+      rxc_on_ = true;
+      phy_link_ps_ = t + kPhyLinkPs;
+    }
+    if (rxc_on_ && !phy_on_ && (j % 2 == 1 || !top_->rgmii_rxc)) rxc_on_ = false;
+    const uint8_t level = rxc_on_ && (j % 2) == 0;
+    if (level && !top_->rgmii_rxc) {
+      PhyPulse& pulse = phy_pulses_.back();
+      if (!phy_pin_) ++pulse.clock_rises;
+      if (pulse.rise_ps >= 0 && pulse.rxc_first_ps < 0) pulse.rxc_first_ps = t;
+      rxc_last_ps_ = t;
+    }
+    rxc_toggled = level != top_->rgmii_rxc;
+    top_->rgmii_rxc = level;
+  }
 
   // ADC bit clocks and corner PLLs
   for (int k = 0; k < 4; ++k) {
@@ -818,6 +864,8 @@ void Bench::step() {
     }
   }
 
+  watch_phy_reset();
+
   if (dp_rise || dp_fall) serve_adc_spi();
 
   if (dp_rise) {
@@ -826,18 +874,23 @@ void Bench::step() {
       if ((blank >> k) & 1u) period_blank_[k] = true;
   }
 
-  // RGMII pins: the next receive nibble after each RXC edge, transmit nibbles on each TXC edge
-  if (rxc_edge) {
+  // RGMII pins: the next receive nibble after each RXC edge, transmit nibbles on each TXC edge,
+  // both only while the PHY runs
+  if (rxc_toggled) {
     uint8_t rxd = 0;
     bool rx_ctl = false;
-    rgmii_rx_.rgmii_after_edge(top_->rgmii_rxc, rxd, rx_ctl);
+    if (phy_on_) rgmii_rx_.rgmii_after_edge(top_->rgmii_rxc, rxd, rx_ctl);
     top_->rgmii_rxd = rxd;
     top_->rgmii_rx_ctl = rx_ctl;
   }
   if (eth_edge) {
-    rgmii_tx_.rgmii(top_->rgmii_txc, top_->rgmii_txd, top_->rgmii_tx_ctl);
+    if (phy_on_) rgmii_tx_.rgmii(top_->rgmii_txc, top_->rgmii_txd, top_->rgmii_tx_ctl);
     if (rgmii_tx_.pending()) take_responses();
     serve_memories(eth_tick_ - 1);
+  }
+  if (!held_frames_.empty() && phy_link()) {
+    for (const auto& frame : held_frames_) rgmii_rx_.queue(frame);
+    held_frames_.clear();
   }
 
   // lane bits for the next bit period
@@ -846,6 +899,58 @@ void Bench::step() {
 
   // slots at the drive pins
   if (drive_edge) take_slot();
+}
+
+// ---------------------------------------------------------------------------
+// PHY reset
+// ---------------------------------------------------------------------------
+
+// The PHY stops its clocks and drops the frames on the wire as soon as phy_rst_n is low, and
+// starts again kPhyStartPs after the release. A release shorter than that is not seen by the PHY
+// and stays part of the same pulse.
+void Bench::watch_phy_reset() {
+  const bool pin = top_->phy_rst_n;
+  if (pin != phy_pin_) {
+    phy_pin_ = pin;
+    if (!pin) {
+      PhyPulse& last = phy_pulses_.back();
+      if (!phy_on_ && last.rise_ps >= 0) {
+        last.rise_ps = last.rise_osc = -1;
+        ++last.glitches;
+      } else {
+        PhyPulse pulse;
+        pulse.fall_ps = now_ps_;
+        pulse.fall_osc = osc_edges_;
+        pulse.clock_last_ps = clock_last_ps_;
+        pulse.rxc_last_ps = rxc_last_ps_;
+        phy_pulses_.push_back(pulse);
+      }
+      phy_on_ = false;
+      phy_start_ps_ = -1;
+
+      // drop the frames on the wire in both directions
+      phy_pulses_.back().frames_lost += static_cast<int>(rgmii_rx_.queued());
+      rgmii_rx_ = FrameSource();
+      rgmii_tx_ = FrameSink();
+      top_->rgmii_rxd = 0;
+      top_->rgmii_rx_ctl = 0;
+    } else {
+      PhyPulse& pulse = phy_pulses_.back();
+      pulse.rise_ps = now_ps_;
+      pulse.rise_osc = osc_edges_;
+      pulse.pll_locked_at_rise = pll_locked_;
+      phy_start_ps_ = now_ps_ + kPhyStartPs;
+    }
+  }
+  if (pin && !phy_on_ && phy_start_ps_ >= 0 && now_ps_ >= phy_start_ps_) phy_on_ = true;
+}
+
+// The host sends a frame only while the PHY reports its link, and holds it until then
+void Bench::to_phy(const std::vector<uint8_t>& frame) {
+  if (phy_link())
+    rgmii_rx_.queue(frame);
+  else
+    held_frames_.push_back(frame);
 }
 
 // ---------------------------------------------------------------------------
@@ -1019,12 +1124,13 @@ void Bench::close_period() {
 // SRAM and configuration flash
 // ---------------------------------------------------------------------------
 
-// The SRAM takes one model cycle after each rising edge of clk_sram (eth ticks 0 mod 10), from
-// the first rst_sram on, because the pin registers start at zero and would look like a write.
+// The SRAM takes one model cycle after each rising edge of clk_sram (eth ticks 0 mod 10 while
+// the Ethernet PLL runs), from the first rst_sram on, because the pin registers start at zero and
+// would look like a write.
 // The flash is served on each rising edge of clk_eth (eth ticks 0 mod 8).
 void Bench::serve_memories(int64_t eth_index) {
   Vrfg_top___024root* r = top_->rootp;
-  if (eth_index % 10 == 0) {
+  if (eth_index % 10 == 0 && pll_running_) {
     if (r->FIXED(rst_sram)) sram_started_ = true;
     if (sram_started_) {
       tb::ZbtSram::Pins pins;
@@ -1098,6 +1204,8 @@ void Bench::take_responses() {
       continue;
     }
     ++counts_["register link"].compared;
+    PhyPulse& pulse = phy_pulses_.back();
+    if (pulse.rise_ps >= 0 && pulse.first_answer_ps < 0) pulse.first_answer_ps = now_ps_;
 
     // responses come back in request order, so anything older was lost
     while (!outstanding_.empty() && outstanding_.front().sequence != response.sequence) {
@@ -1173,7 +1281,7 @@ uint16_t Bench::send(Request request) {
 
   request.session = 1;
   request.sequence = request.opcode == kOpen ? static_cast<uint16_t>(0x5000 + options_.seed) : ++sequence_;
-  rgmii_rx_.queue(build_request(request));
+  to_phy(build_request(request));
   ++counts_["register link"].transactions;
 
   Pending pending;
@@ -1264,16 +1372,20 @@ uint8_t Bench::trace_read(uint32_t first, int count, std::vector<TraceRecord>& r
 }
 
 // Write a register whose effect resets the link itself: the answer may be lost with the reset, so
-// wait for the reset of the given domain to rise and fall and forget the request
+// wait for the reset of the given domain to rise and fall and forget the request. An eth reset
+// also pulses the PHY's reset, so its wait covers twice that pulse and lasts until the link is
+// back.
 bool Bench::write_resetting_link(uint16_t address, uint32_t data, int domain) {
   const uint16_t sequence = send_request(kWrite, address, data);
   bool seen = false;
-  const int64_t limit = now_ps_ + 20000000;
+  int64_t limit = now_ps_ + 20000000;
+  if (domain == 5)
+    limit += static_cast<int64_t>(2.0 * (1 << kPhyResetLog2) * osc_period_ps()) + kPhyStartPs + kPhyLinkPs;
   while (now_ps_ < limit) {
     step();
     if (domain_rst(domain))
       seen = true;
-    else if (seen)
+    else if (seen && (domain != 5 || phy_link()))
       break;
   }
   run_us(2.0);

@@ -26,6 +26,14 @@ constexpr double kRefTickPs = kSlotPs / 2.0;  // half a reference VCO period
 constexpr uint32_t kF0 = 102261126u;
 constexpr double kWattsPerLsb = 2e-6;
 
+// PHY reset pulse of the build, 2^PHY_RESET_LOG2 osc cycles, given to rfg_top by tb/top/build.sh
+#ifndef PHY_RESET_LOG2
+#error "PHY_RESET_LOG2 must be defined with the value of rfg_top's parameter"
+#endif
+constexpr int kPhyResetLog2 = PHY_RESET_LOG2;
+constexpr int64_t kPhyStartPs = 1000000;  // PHY clocks start this long after the reset's release
+constexpr int64_t kPhyLinkPs = 1000000;   // link reported this long after the clocks start
+
 // One ADC: bit clock, lane pins and the samples waiting for them
 struct AdcLink {
   EdgeClock clock;
@@ -79,6 +87,20 @@ struct PeriodRecord {
   double reflected_w;
   bool arc;
   bool blanked;
+};
+
+// One low period of phy_rst_n and what the PHY did during it. A release that ends before the
+// PHY's clocks start is counted as part of the same period.
+struct PhyPulse {
+  int64_t fall_ps = 0, rise_ps = -1;
+  int64_t fall_osc = 0, rise_osc = -1;  // osc rising edges from time zero
+  int glitches = 0;
+  bool pll_locked_at_rise = false;
+  int64_t clock_rises = 0;              // phy_clk125 and rgmii_rxc rising edges while low
+  int64_t clock_last_ps = -1, clock_first_ps = -1;  // phy_clk125 edges around the pulse
+  int64_t rxc_last_ps = -1, rxc_first_ps = -1;      // rgmii_rxc edges around the pulse
+  int frames_lost = 0;
+  int64_t first_answer_ps = -1;         // first response frame after the release
 };
 
 struct Counts {
@@ -163,6 +185,14 @@ class Bench {
   };
   const EdgeStart& edge_start(int i) const { return edge_start_[i]; }
 
+  // PHY behind the RGMII pins
+  bool phy_rst_n() const { return phy_pin_; }
+  bool phy_link() const { return rxc_on_ && now_ps_ >= phy_link_ps_; }
+  bool eth_pll_locked() const { return pll_locked_; }
+  const std::vector<PhyPulse>& phy_pulses() const { return phy_pulses_; }
+  int64_t osc_edges() const { return osc_edges_; }
+  double osc_period_ps() const { return 1e6 / options_.osc_mhz; }
+
   // model comparison
   std::map<std::string, Counts>& counts() { return counts_; }
   long mismatches() const;
@@ -192,6 +222,8 @@ class Bench {
   Answer await(uint16_t sequence);
   Answer access_after_reset(uint8_t opcode, uint16_t address, uint32_t data);
   void take_responses();
+  void to_phy(const std::vector<uint8_t>& frame);
+  void watch_phy_reset();
   bool domain_rst(int domain) const;
   void take_slot();
   void adc_edge(int k);
@@ -244,6 +276,19 @@ class Bench {
   std::map<uint16_t, std::vector<TraceRecord>> trace_records_;
   uint16_t sequence_ = 0;
   bool session_open_ = false;
+
+  // PHY: reset pin as last seen, its clocks, the Ethernet PLL behind phy_clk125, and the frames
+  // the host holds while the link is down
+  bool phy_pin_ = false;
+  bool phy_on_ = false;
+  int64_t phy_start_ps_ = -1;
+  bool clock_on_ = false, rxc_on_ = false;
+  int64_t clock_start_tick_ = -1, clock_stop_tick_ = -1;
+  int64_t phy_link_ps_ = 0;
+  bool pll_running_ = false, pll_locked_ = false;
+  int64_t clock_last_ps_ = -1, rxc_last_ps_ = -1;
+  std::vector<PhyPulse> phy_pulses_{PhyPulse{}};
+  std::deque<std::vector<uint8_t>> held_frames_;
 
   std::map<std::string, Counts> counts_;
 

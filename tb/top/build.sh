@@ -37,10 +37,15 @@ EOF
   echo "top: line coverage on"
 fi
 
-echo "top: verilating rfg_top with ${#rtl[@]} RTL files"
+# Shorten the PHY reset to 2^10 osc cycles (16.5 us at 62 MHz, 19.4 us at 52.7 MHz) from the
+# production 2^20, so that the PHY answers within the first 22 us of every scenario. The bench
+# takes the same value to time the pulse.
+phy_reset_log2=10
+
+echo "top: verilating rfg_top with ${#rtl[@]} RTL files, PHY reset 2^$phy_reset_log2 osc cycles"
 verilator --cc --exe --build -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module rfg_top -GVARIANT='"A"' --Mdir "$out" \
-  -CFLAGS "-std=c++17 -O2 -I$root/model -I$root/tb/common -I$root/tb/top" \
+  --top-module rfg_top -GVARIANT='"A"' -GPHY_RESET_LOG2=$phy_reset_log2 --Mdir "$out" \
+  -CFLAGS "-std=c++17 -O2 -I$root/model -I$root/tb/common -I$root/tb/top -DPHY_RESET_LOG2=$phy_reset_log2" \
   -LDFLAGS "$root/build/model/librfgmodel.a" \
   tb/top/public.vlt tb/primitives/*.v "${rtl[@]}" \
   tb/top/bench.cpp tb/top/top_tb.cpp tb/common/rgmii_host.cpp tb/common/adc_lvds.cpp \

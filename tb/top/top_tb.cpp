@@ -7,6 +7,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <functional>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
@@ -206,7 +207,15 @@ bool live_outputs(Bench& bench) {
 // Power-up, clear, tables and loops on all four outputs
 void bring_up(Bench& bench, Tally& tally, const std::vector<double>& watts) {
   note(bench, "power-up, waiting for the clock monitor windows");
-  bench.run_us(22.0);
+  bench.run_until([&]() { return bench.now_us() >= 22.0; }, 22.0);
+
+  // stop here if the PHY never leaves reset, since no request could reach the design
+  if (!bench.run_until([&]() { return bench.phy_link(); }, 20.0)) {
+    char text[160];
+    std::snprintf(text, sizeof text, "PHY still held in reset at %.1f us (phy_rst_n %d, Ethernet PLL %s)",
+                  bench.now_us(), bench.phy_rst_n(), bench.eth_pll_locked() ? "locked" : "unlocked");
+    throw std::runtime_error(text);
+  }
 
   // edge clock start-up (clocking specification): resets held 16 osc cycles, the clock stopped 8
   // cycles before and 8 after the resets are released; ADCs 0 and 1 start at configuration, two
@@ -238,6 +247,67 @@ void bring_up(Bench& bench, Tally& tally, const std::vector<double>& watts) {
 
   note(bench, "starting four loops at %.0f, %.0f, %.0f and %.0f W", watts[0], watts[1], watts[2], watts[3]);
   for (int k = 0; k < 4; ++k) start_loop(bench, k, watts[k]);
+}
+
+// ---------------------------------------------------------------------------
+// PHY reset
+// ---------------------------------------------------------------------------
+
+constexpr long kPhyPulse = 1L << kPhyResetLog2;
+
+// The osc power-on reset adds 18 edges to the power-up pulse (Pins and ports, PHY reset), and two
+// more are allowed for registering
+constexpr long kPhyPowerUpSlack = 20;
+
+// At power-up the PHY's reset must end by the osc count alone, while the Ethernet PLL cannot yet
+// lock on the PHY's clock, and the host must then be answered
+void check_phy_power_up(Bench& bench, Tally& tally) {
+  note(bench, "power-up, waiting for the end of the PHY reset (2^%d osc cycles)", kPhyResetLog2);
+  const double limit_us = 2.0 * kPhyPulse * bench.osc_period_ps() * 1e-6 + 10.0;
+  const bool released = bench.run_until([&]() { return bench.phy_rst_n(); }, limit_us);
+  const PhyPulse first = bench.phy_pulses().front();
+  const long low = released ? first.rise_osc : bench.osc_edges();
+  const bool locked = released ? first.pll_locked_at_rise : bench.eth_pll_locked();
+  tally.check(released && low >= kPhyPulse && low <= kPhyPulse + kPhyPowerUpSlack && !locked,
+              "PHY: phy_rst_n %s at %.2f us after %ld osc cycles low from power-up (2^%d = %ld to %ld), "
+              "%d releases too short for the PHY, Ethernet PLL %s",
+              released ? "released by itself" : "still low", bench.now_us(), low, kPhyResetLog2, kPhyPulse,
+              kPhyPulse + kPhyPowerUpSlack, first.glitches, locked ? "locked" : "unlocked");
+  if (!released) throw std::runtime_error("the PHY is held in reset, so the host cannot reach the design");
+
+  const bool link = bench.run_until([&]() { return bench.phy_link(); }, 5.0);
+  const long errors = bench.counts()["register link"].mismatches;
+  const uint32_t status = bench.read(kResetStatus);
+  const PhyPulse after = bench.phy_pulses().front();
+  const bool answered = link && after.first_answer_ps >= 0 && bench.counts()["register link"].mismatches == errors;
+  tally.check(answered && bench.eth_pll_locked() && !((status >> kEthIndex) & 1u),
+              "PHY: clocks started %.2f us after the release, Ethernet PLL %s, host answered at %.2f us "
+              "(RESET_STATUS 0x%08x)",
+              (after.clock_first_ps - after.rise_ps) * 1e-6, bench.eth_pll_locked() ? "locked" : "unlocked",
+              after.first_answer_ps * 1e-6, status);
+}
+
+// A write of RESET_CTRL bit 7 must give one whole PHY reset, during which the PHY stops its clocks
+void check_phy_host_pulse(Bench& bench, Tally& tally, size_t before) {
+  const std::vector<PhyPulse>& pulses = bench.phy_pulses();
+  const bool one = pulses.size() == before + 1 && pulses.back().rise_ps >= 0;
+  const PhyPulse p = pulses.size() > before ? pulses.back() : PhyPulse{};
+  const long low = one ? p.rise_osc - p.fall_osc : -1;
+  const double low_us = one ? (p.rise_ps - p.fall_ps) * 1e-6 : -1.0;
+  tally.check(one && std::labs(low - kPhyPulse) <= 2,
+              "reset eth: %zu phy_rst_n pulse, low for %ld osc cycles (%.3f us) after the write of RESET_CTRL "
+              "bit 7, 2^%d = %ld +/- 2 expected",
+              pulses.size() - before, low, low_us, kPhyResetLog2, kPhyPulse);
+
+  auto gap_us = [](int64_t last_ps, int64_t first_ps) {
+    return last_ps >= 0 && first_ps >= 0 ? (first_ps - last_ps) * 1e-6 : -1.0;
+  };
+  const double clock_us = gap_us(p.clock_last_ps, p.clock_first_ps);
+  const double rxc_us = gap_us(p.rxc_last_ps, p.rxc_first_ps);
+  tally.check(one && p.clock_rises == 0 && clock_us >= low_us && rxc_us >= low_us,
+              "reset eth: PHY clocks stopped through the pulse, phy_clk125 for %.3f us and rgmii_rxc for %.3f us, "
+              "%lld rising edges while phy_rst_n was low, %d frames lost on the wire",
+              clock_us, rxc_us, static_cast<long long>(p.clock_rises), p.frames_lost);
 }
 
 void report_interfaces(Bench& bench, Tally& tally) {
@@ -483,6 +553,7 @@ void scenario_resets(Tally& tally, uint32_t seed) {
   options.seed = seed;
   Bench bench(options);
   const std::vector<double> watts = {300.0, 300.0, 300.0, 300.0};
+  check_phy_power_up(bench, tally);
   bring_up(bench, tally, watts);
   const bool settled = settle_all(bench, {0, 1, 2, 3}, watts, 400.0);
   tally.check(settled, "resets: four outputs at 300 W before the resets at %.1f us", bench.now_us());
@@ -502,15 +573,28 @@ void scenario_resets(Tally& tally, uint32_t seed) {
     // The eth reset clears itself once seen, because the host reaches the register over the
     // link that the reset holds; its own answer may be lost
     if (c.index == kEthIndex) {
+      const size_t pulses = bench.phy_pulses().size();
       const bool pulse = bench.write_resetting_link(kResetCtrl, 1u << c.index, 5);
       tally.check(pulse, "reset eth: reset seen and released by itself");
+      check_phy_host_pulse(bench, tally, pulses);
       const uint32_t status = bench.read_after_reset(kResetStatus);
       const uint32_t control = bench.read(kResetCtrl);
       tally.check(((status | control) >> kEthIndex & 1u) == 0 && bench.read(kResetCtrl) == control,
                   "reset eth: access in the first cycle after the reset returned status 0x%08x, "
                   "control 0x%08x", status, control);
+      const bool fresh = bench.phy_pulses().size() > pulses;
+      const PhyPulse last = fresh ? bench.phy_pulses().back() : PhyPulse{};
+      tally.check(fresh && last.rise_ps >= 0 && last.first_answer_ps > last.rise_ps,
+                  "reset eth: host answered again %.2f us after the PHY's release",
+                  fresh && last.first_answer_ps >= 0 ? (last.first_answer_ps - last.rise_ps) * 1e-6 : -1.0);
+
+      // The stopped PHY clock unlocked the Ethernet PLL, which is a lock fault of the safe state
+      if (bench.read(kSafeCtrl) & 1u) {
+        note(bench, "safe state latched (cause 0x%08x), clearing", bench.read(kFaultCause));
+        clear_safe_state(bench, 40.0);
+      }
       const bool back = settle_all(bench, {0, 1, 2, 3}, watts, 300.0);
-      tally.check(back, "reset eth: four outputs still within 2 %% at %.1f us (%s)", bench.now_us(),
+      tally.check(back, "reset eth: four outputs back within 2 %% at %.1f us (%s)", bench.now_us(),
                   describe(bench).c_str());
       continue;
     }
