@@ -395,7 +395,8 @@ controller's client ports (fixed priority, one request per cycle, in order, a re
 engine model. It checks every written record bit for bit against the model and its address, the
 status of every record read against the writer's history, the data of every VALID record, the
 trigger record against the records in progress in the trigger's time window, freezing with depth
-0, 4096 and 8191, and the resets above. ``tb/unit/trace_rate/run.sh`` runs the unit with
+0, 4096 and 8191, a FREEZE in the cycle a record starts (armed and triggered) and at every
+clk_sram cycle of the record period, and the resets above. ``tb/unit/trace_rate/run.sh`` runs the unit with
 ``sram_ctrl`` and the SRAM model of ``tb/common`` and a readout paced at the line rate.
 ``tb/unit/trace/mutants.sh`` plants faults in copies of the RTL. Results are in ``runs/trace``.
 

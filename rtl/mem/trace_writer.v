@@ -189,6 +189,8 @@ module trace_writer (
                 stop <= 32'd0;
             else if (trigger_now)
                 stop <= stop_record;
+            else if (is_freeze && start && may_start)
+                stop <= next + 32'd1;
             else if (is_freeze)
                 stop <= next;
 

@@ -25,6 +25,7 @@ mutants=(
     "arm_keeps_trigger|mem/trace_writer.v|s/^                trigger <= 32'd0;\$/                trigger <= trigger;/"
     "freeze_sets_trigger|mem/trace_writer.v|Z:s/else if (trigger_now)\n                trigger <= trigger_record;/else if (trigger_now || is_freeze)\n                trigger <= trigger_record;/"
     "freeze_stop_late|mem/trace_writer.v|s/                stop <= next;/                stop <= next + 32'd1;/"
+    "freeze_stop_behind_start|mem/trace_writer.v|Z:s/            else if (is_freeze \&\& start \&\& may_start)\n                stop <= next + 32'd1;\n//"
     "trigger_takes_next|mem/trace_writer.v|s/trigger_record = recording ? previous : next;/trigger_record = recording ? previous + 32'd1 : next;/"
     "trigger_when_frozen|mem/trace_writer.v|s/wire trigger_now = state == ARMED \&\&/wire trigger_now = (state == ARMED || state == FROZEN) \&\&/"
     "starts_armed|mem/trace_writer.v|s/^            state <= IDLE;\$/            state <= IDLE + ARMED;/"

@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 echo "trace: building with Verilator"
 if ! verilator --cc --exe --build -O2 -j 3 -Wall --top-module trace_unit \
-    -Mdir "$out" -o trace_tb -CFLAGS "-std=c++17 -O2" \
+    -Mdir "$out" -o trace_tb -CFLAGS "-std=c++17 -O2" "$root/tb/unit/trace/probe.vlt" \
     "$rtl"/mem/trace_unit.v "$rtl"/mem/trace_capture.v "$rtl"/mem/trace_writer.v \
     "$rtl"/mem/trace_reader.v "$rtl"/mem/trace_port.v "$rtl"/mem/trace_trigger.v \
     "$rtl"/lib/async_fifo.v "$rtl"/lib/hs_word.v "$rtl"/lib/sync2.v "$rtl"/lib/reset_sync.v \

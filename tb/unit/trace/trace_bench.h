@@ -735,6 +735,7 @@ public:
     double report_every = 1e9;
     double next_report = 1e9;
     std::string name = "trace";
+    std::function<void()> on_sram_edge;
 
     Bench(V* design, uint64_t seed) : top(design), rng(seed)
     {
@@ -865,6 +866,8 @@ public:
                 ++sram_edges;
                 bool take_0 = false, take_1 = false;
                 memory.before_edge(top, rng, take_0, take_1);
+                if (on_sram_edge)
+                    on_sram_edge();
                 if (top->rst_sram && (top->c0_valid || top->c1_valid))
                     ++valid_in_reset;
                 ring.on_port(top->c0_valid, take_0, top->c0_addr, top->c0_wdata, now, period[SRAM],

@@ -1,11 +1,14 @@
 // Trace unit testbench
 
 #include "Vtrace_unit.h"
+#include "Vtrace_unit___024root.h"
 #include "trace_bench.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdlib>
 #include <memory>
+#include <set>
 
 using namespace trace;
 using TraceBench = Bench<Vtrace_unit, StandinMemory>;
@@ -138,6 +141,152 @@ void check_frozen_ring(TraceBench& b, uint32_t t, uint32_t stop, int depth, cons
     tally.check(all_of(head, VALID) && all_of(around, VALID) && all_of(tail, VALID),
                 tag + ": records t - P to stop - 1 read VALID at both ends and around t");
     tally.check(all_of(after, NOT_WRITTEN), tag + ": the stop record and the next read NOT_WRITTEN");
+}
+
+// Writer cycles of first words and commands, read through the probe signals
+struct WriterProbe {
+    TraceBench& b;
+    long arrivals = 0;
+    std::deque<double> recent;   // clk_sram edges of the latest first words at the writer
+    double command_time = -1;    // clk_sram edge of the latest command at the writer
+    int command_phase = -1;      // clk_sram cycles from the first word before it
+    bool command_start = false;  // a record started in that cycle
+
+    explicit WriterProbe(TraceBench& bench) : b(bench) {}
+
+    void sample()
+    {
+        const auto* root = b.top->rootp;
+        if (root->trace_unit__DOT__writer__DOT__start) {
+            ++arrivals;
+            recent.push_back(b.now);
+            if (recent.size() > 8)
+                recent.pop_front();
+        }
+        if (root->trace_unit__DOT__writer__DOT__command_valid) {
+            command_time = b.now;
+            const double since = recent.empty() ? -b.period[SRAM] : b.now - recent.back();
+            command_phase = static_cast<int>(std::lround(since / b.period[SRAM]));
+            command_start = root->trace_unit__DOT__writer__DOT__start &&
+                            root->trace_unit__DOT__writer__DOT__may_start;
+        }
+    }
+
+    double arrival_after(double time) const
+    {
+        for (double t : recent)
+            if (t > time)
+                return t;
+        return -1;
+    }
+};
+
+// FREEZE rounds and their checks
+struct FreezeTally {
+    std::string tag;
+    int rounds = 0, hits = 0, failed = 0;
+    int frozen = 0, stop_next = 0, status_same = 0, last_valid = 0, stop_unwritten = 0, kept = 0;
+    std::set<int> phases;
+    std::vector<std::string> notes;
+
+    void report() const
+    {
+        const auto of = [&](int n) {
+            return " (" + std::to_string(n) + " of " + std::to_string(rounds) + ")";
+        };
+        tally.check(rounds > 0 && frozen == rounds,
+                    tag + ": FREEZE answers frozen, t unchanged" + of(frozen));
+        tally.check(rounds > 0 && stop_next == rounds,
+                    tag + ": the answer carries stop = next" + of(stop_next));
+        tally.check(rounds > 0 && status_same == rounds,
+                    tag + ": a later STATUS reads the answer again" + of(status_same));
+        tally.check(rounds > 0 && last_valid == rounds,
+                    tag + ": record stop - 1 completes and reads VALID" + of(last_valid));
+        tally.check(rounds > 0 && stop_unwritten == rounds,
+                    tag + ": record stop is never written and reads NOT_WRITTEN" + of(stop_unwritten));
+        tally.check(rounds > 0 && kept == rounds,
+                    tag + ": every record from the ARM to stop - 1 reads VALID" + of(kept));
+        show_notes(notes);
+    }
+};
+
+constexpr double kRecordPeriod = 95e6 / 47.46;
+
+// Arm, trigger when asked, and send FREEZE one record period plus offset after the first word that
+// arrives. Returns how far the FREEZE cycle lies after the next first word.
+double freeze_round(TraceBench& b, WriterProbe& probe, bool triggered, double offset, FreezeTally& t)
+{
+    // Arm and wait for the first record of this arming
+    const auto arm = command(b, ARM, 0, "ARM before FREEZE");
+    const long seen = probe.arrivals;
+    b.run_until([&] { return probe.arrivals > seen; }, 3e6);
+    const double first = probe.recent.empty() ? b.now : probe.recent.back();
+    Engine::Answer trigger{};
+    if (triggered)
+        trigger = command(b, TRIGGER, 0, "TRIGGER before FREEZE");
+
+    // Send FREEZE near the next first word
+    const double due = first + kRecordPeriod + offset;
+    b.run_until([&] { return b.now >= due; }, 3 * kRecordPeriod);
+    const auto f = command(b, FREEZE, 0, "FREEZE");
+    const double freeze_time = probe.command_time;
+    const bool hit = probe.command_start;
+    const int phase = probe.command_phase;
+
+    // Let the record in progress finish and the next first word arrive
+    b.run_until([&] { return !probe.recent.empty() && probe.recent.back() > freeze_time; }, 3e6);
+    b.run_until([&] {
+        const auto* last = b.ring.find(f.stop - 1);
+        return last && last->done;
+    }, 3e6);
+    b.settle();
+    const auto s = command(b, STATUS, 0, "STATUS after FREEZE");
+
+    // Read from the first record of this arming to the stop record
+    std::vector<int> read;
+    const uint32_t span = f.stop - arm.next + 1;
+    if (span >= 2 && span <= 64)
+        read = statuses(b, arm.next, static_cast<int>(span));
+    const auto* last = b.ring.find(f.stop - 1);
+
+    const bool frozen = f.state == FROZEN && (!triggered || trigger.state == TRIGGERED) &&
+                        f.trigger == (triggered ? trigger.trigger : 0);
+    const bool stop_next = f.stop == f.next;
+    const bool status_same = s.state == f.state && s.next == f.next && s.trigger == f.trigger &&
+                             s.stop == f.stop;
+    const bool last_valid = read.size() >= 2 && read[read.size() - 2] == VALID && last && last->done;
+    const bool stop_unwritten = !read.empty() && read.back() == NOT_WRITTEN && b.ring.next == f.stop;
+    bool kept = read.size() >= 2;
+    for (size_t i = 0; kept && i + 2 < read.size(); ++i)
+        kept = read[i] == VALID;
+
+    ++t.rounds;
+    t.hits += hit;
+    t.phases.insert(phase);
+    t.frozen += frozen;
+    t.stop_next += stop_next;
+    t.status_same += status_same;
+    t.last_valid += last_valid;
+    t.stop_unwritten += stop_unwritten;
+    t.kept += kept;
+    const bool passed = frozen && stop_next && status_same && last_valid && stop_unwritten && kept;
+    t.failed += !passed;
+    if (!passed && t.notes.size() < 6) {
+        std::string text = std::string(triggered ? "triggered" : "armed") + ", phase " +
+                           std::to_string(phase) + (hit ? " (record start)" : "") + ": answer " +
+                           std::to_string(f.state) + "/" + std::to_string(f.next) + "/" +
+                           std::to_string(f.trigger) + "/" + std::to_string(f.stop) + ", STATUS " +
+                           std::to_string(s.state) + "/" + std::to_string(s.next) + "/" +
+                           std::to_string(s.trigger) + "/" + std::to_string(s.stop) +
+                           ", ring next " + std::to_string(b.ring.next) + ", records " +
+                           std::to_string(arm.next) + " on read";
+        for (int v : read)
+            text += std::string(" ") + status_name(v);
+        t.notes.push_back(text);
+    }
+
+    const double target = probe.arrival_after(first);
+    return target < 0 ? 0 : freeze_time - target;
 }
 
 }  // namespace
@@ -325,6 +474,76 @@ int main(int argc, char** argv)
                     "the last record reads VALID and the stop record NOT_WRITTEN");
         tally.check(top->stat_lost == 0, "no record was lost at the capture so far");
     }
+
+    // ------------------------------------------------------------------
+    std::printf("trace: FREEZE in the cycle a record starts, armed and triggered\n");
+    WriterProbe probe(b);
+    b.on_sram_edge = [&probe] { probe.sample(); };
+
+    // Correct the send time after every round from where FREEZE landed
+    double bias = 0;
+    {
+        std::uniform_real_distribution<double> dither(-3e3, 3e3);
+        for (int triggered = 0; triggered < 2; ++triggered) {
+            FreezeTally exact;
+            exact.tag = std::string("record start, ") + (triggered ? "triggered" : "armed");
+            for (int round = 0; round < 40 && exact.hits < 4 && exact.failed < 4; ++round) {
+                const double error = freeze_round(b, probe, triggered, bias, exact);
+                bias -= (exact.rounds == 1 && !triggered ? 1.0 : 0.5) * error;
+                bias += dither(b.rng);
+            }
+            std::printf("  %s: %d of %d FREEZE commands met a first word\n", exact.tag.c_str(),
+                        exact.hits, exact.rounds);
+            tally.check(exact.hits >= 4, exact.tag + ": FREEZE met the first word of a record in " +
+                                             std::to_string(exact.hits) + " commands");
+            exact.report();
+        }
+    }
+
+    // ------------------------------------------------------------------
+    std::printf("trace: FREEZE at every phase of the record period\n");
+    {
+        FreezeTally sweep;
+        sweep.tag = "phase sweep";
+        const int cycles = static_cast<int>(kRecordPeriod / b.period[SRAM]);
+        std::uniform_real_distribution<double> unit(0.0, 1.0);
+
+        // Aim at the clk_sram cycles of the period not yet reached, in turn, and at random ones
+        // once every cycle has been reached. Stop early on a broken writer to keep the run short.
+        const auto reached = [&] {
+            int count = 0;
+            for (int phase = 0; phase < cycles; ++phase)
+                count += sweep.phases.count(phase) > 0;
+            return count;
+        };
+        int wanted = 0;
+        int round = 0;
+        for (; round < 500 && (round < 256 || reached() < cycles) && sweep.failed < 8; ++round) {
+            int phase = static_cast<int>(b.rng() % cycles);
+            for (int step = 0; step < cycles; ++step) {
+                const int candidate = (wanted + step) % cycles;
+                if (!sweep.phases.count(candidate)) {
+                    phase = candidate;
+                    break;
+                }
+            }
+            wanted = (phase + 1) % cycles;
+            const double desired = (phase + 0.5 * unit(b.rng)) * b.period[SRAM];
+            const double error = freeze_round(b, probe, round % 2, bias + desired, sweep);
+            if (std::fabs(desired - error) < kRecordPeriod / 2)
+                bias += 0.25 * (desired - error);
+            if ((round + 1) % 100 == 0)
+                std::printf("  phase sweep: %d commands, %zu phases, %d at a record start\n",
+                            round + 1, sweep.phases.size(), sweep.hits);
+        }
+        tally.check(reached() == cycles,
+                    "phase sweep: FREEZE reached the writer in " + std::to_string(reached()) +
+                        " of the " + std::to_string(cycles) + " clk_sram cycles of a record period (" +
+                        std::to_string(round) + " commands, " + std::to_string(sweep.hits) +
+                        " at a record start)");
+        sweep.report();
+    }
+    b.on_sram_edge = nullptr;
 
     // ------------------------------------------------------------------
     std::printf("trace: rst_eth alone in mid-traffic\n");

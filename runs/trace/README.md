@@ -46,9 +46,10 @@ specification now says so), so this pacing is about 1 % slower than a real line-
 
 ## Unit testbench
 
-Command: `tb/unit/trace/run.sh` (seed 11 in CI, about 15 s). It has 86 checks, listed by the run
-as it goes, and passed 86 of 86. The same build passed 86 of 86 with seeds 1 to 10, which change
-the stand-in's read latency (3 to 8 cycles) and write stalls (2 % to 26 %).
+Command: `tb/unit/trace/run.sh` (seed 11 in CI, about 15 s). It has 107 checks, listed by the run
+as it goes, and passed 107 of 107. The same build passed 107 of 107 with seeds 1 to 10, which
+change the stand-in's read latency (3 to 8 cycles) and write stalls (2 % to 26 %). The lines below
+are from the run before the FREEZE cases were added (86 checks).
 
 ```
 trace: 16753 records matched the model, 22063 readout records (12194 VALID, 585 OVERWRITTEN of which 97 after a full read, 9284 NOT_WRITTEN), 1037 readouts in the background
@@ -105,8 +106,8 @@ full image will differ.
 
 ## Planted faults
 
-Command: `tb/unit/trace/mutants.sh` (31 faults in copies of the RTL against the unit testbench,
-`31 passed, 0 failed`) and `tb/unit/trace_rate/mutants.sh` (9 faults, two of them in
+Command: `tb/unit/trace/mutants.sh` (32 faults in copies of the RTL against the unit testbench,
+`32 passed, 0 failed`) and `tb/unit/trace_rate/mutants.sh` (9 faults, two of them in
 `sram_ctrl`, against the short rate run, `9 passed, 0 failed`). A fault counts as caught when a
 check fails that passes on the real RTL. Every check of both benches failed under at least one
 fault, except the two named below.
@@ -128,6 +129,7 @@ fault, except the two named below.
 | ARM keeps the trigger | writer | every ARM answers armed with trigger and stop 0 (2) |
 | FREEZE sets the trigger | writer | FREEZE answers frozen without a trigger (1) |
 | FREEZE stop one late | writer | FREEZE sets stop to next as the command executes (3) |
+| FREEZE stop behind a record start | writer | record start: the answer carries stop = next (6) |
 | trigger always takes next | writer | TRIGGER takes the record being written or the next (1) |
 | TRIGGER acts while frozen | writer | TRIGGER while frozen changes nothing (3) |
 | armed after reset | writer | after reset the trace is idle with next, trigger and stop 0 (8) |
@@ -178,3 +180,28 @@ the real controller, which always serves client 0 first, that fault would rarely
 - Traffic of the calibration store on client port 2 alongside the trace.
 - The trigger synchronizers' metastability, which only the routed bounds can cover.
 - Timing on seeds other than 1.
+
+## FREEZE in the cycle a record starts
+
+A FREEZE that reached the writer in the clk_sram cycle in which the first word of a new record
+arrived was answered with stop one below next (for example state 3, next 16616, stop 16615), and
+record stop was written and read VALID. The writer started the record, as the armed or triggered
+state before the command allowed, and loaded stop from next as it was before that start. About one
+FREEZE in sixty met that cycle. The writer now loads next + 1 into stop when a record starts in the
+cycle of the FREEZE.
+
+Two sections of `tb/unit/trace/run.sh` aim FREEZE at that cycle, in the armed and in the
+triggered state, and at every one of the 200 clk_sram cycles of the record period (256 to 272
+commands). Each checks that the answer carries stop = next, that STATUS reads the same, that
+record stop - 1 completes and reads VALID, that record stop is never started and reads
+NOT_WRITTEN, and that every record from the ARM to stop - 1 reads VALID. With the writer before
+the change the run failed 6 checks (101 passed), on seeds 11 and 1 to 4:
+
+```
+  FAIL  record start, armed: the answer carries stop = next (1 of 5)
+    armed, phase 0 (record start): answer 3/16616/0/16615, STATUS 3/16616/0/16615, ring next 16616, records 16613 on read VALID VALID VALID
+  FAIL  phase sweep: the answer carries stop = next (255 of 256)
+```
+
+After it, 107 of 107 on seed 11 and on seeds 1 to 10. The Murphi model of the pipeline has no host
+FREEZE, so it could not show this case.
