@@ -26,10 +26,18 @@ case $mode in
     mkdir -p "$out"
     echo "route $variant seed $seed: nextpnr-ecp5 --placer static"
     start=$(date +%s)
-    nextpnr-ecp5 "${device[@]}" --json "$json" --lpf "$lpf" --placer static --seed "$seed" \
+    rm -f "$out/report.json"
+
+    # stop a router that does not converge, so that a release ends
+    limit=${PNR_TIMEOUT:-14400}
+    timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" --lpf "$lpf" --placer static --seed "$seed" \
       --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log" \
       --textcfg "$out/rfg.config" --write "$out/routed.json" -q || status=$?
     echo "route $variant seed $seed: nextpnr exit ${status:-0} after $(( $(date +%s) - start )) s"
+    if [ "${status:-0}" -eq 124 ]; then
+      echo "route $variant seed $seed: nextpnr stopped after the limit of $limit s (PNR_TIMEOUT)," \
+        "last router line: $(grep -E 'iter=|^Info: +[0-9]+ \|' "$out/nextpnr.log" | tail -1)"
+    fi
 
     # report clocks, hold and crossings, each one even when an earlier one fails
     set +e

@@ -7,8 +7,11 @@ import sys
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: timing_summary.py report.json")
-    with open(sys.argv[1]) as handle:
-        report = json.load(handle)
+    try:
+        with open(sys.argv[1]) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"timing_summary: cannot read the report: {error}")
     if "fmax" not in report or "utilization" not in report:
         sys.exit("timing_summary: report has no fmax or utilization section")
 
