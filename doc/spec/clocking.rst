@@ -110,7 +110,8 @@ is not an integer. The 90 degree TXC clock is one VCO period (2 ns) after CLKOP,
 quarter of the 8 ns period. All three VCOs lie inside the device's 400 to 800 MHz range.
 
 The oscillator runs at 310 MHz / 5 = 62 MHz, and the clock monitor allows for a tolerance of
-+/-15 % on it.
++/-15 % on it. The LPF constrains clk_osc at 71.3 MHz, the top of that range, so that nextpnr
+times the osc logic at its shortest period (14.03 ns).
 
 Edge clock dividers
 ~~~~~~~~~~~~~~~~~~~
@@ -183,11 +184,12 @@ Clocking check
 ~~~~~~~~~~~~~~
 
 ``flow/clocking/run.sh`` places and routes a design that holds the whole clock plan, with the
-project LPF and without the allow-unconstrained option, and checks the nextpnr log. It passes 27
-of 27 checks. nextpnr accepts a PLL output as IDDR71B ECLK (through ECLKSYNCB) and as SCLK, so
+project LPF and without the allow-unconstrained option, and checks the nextpnr log. It passes 28
+of 28 checks. nextpnr accepts a PLL output as IDDR71B ECLK (through ECLKSYNCB) and as SCLK, so
 the fallback of one edge clock per pair of ADCs with DELAYF training is not needed. nextpnr
-derives the ADC, drive, dp, loop and oscillator clocks from the ``FREQUENCY`` constraints of the
-four bit clocks and the reference, and reports the divided clocks at 81.38 MHz because it rounds
+derives the ADC, drive, dp and loop clocks from the ``FREQUENCY`` constraints of the four bit
+clocks and the reference, takes clk_osc at the LPF's 71.3 MHz in place of the 62 MHz it would
+derive from OSCG, and reports the divided clocks at 81.38 MHz because it rounds
 the edge clock period to whole picoseconds. A run of ``rfg_top`` itself with a stand-in core
 derives the Ethernet PLL clocks as well (125, 125 and 100 MHz) and places all four PLLs. It also routes the safe-state enable of
 every rail gate to the pin's own tristate while ODDR71B drives the pin, so the safe state can

@@ -121,3 +121,23 @@ lane against its edge clock is unchecked. For ADCs 2 and 3 the phase depends on 
 feedback path, and for ADCs 0 and 1 on the PCLK-to-ECLK insertion delay. Nothing was run on
 silicon, and the tristate path and the PLL settings are as nextpnr and the Trellis database
 accept them.
+
+## clk_osc at the top of its range
+
+The LPF had no constraint for clk_osc, so nextpnr derived 62.0 MHz from OSCG DIV 5 and judged the
+osc logic against 16.13 ns, although the specification allows the oscillator up to 71.3 MHz
+(Safety and resets). `scripts/pinplan.py` now writes `FREQUENCY NET "clk_osc" 71.3 MHz;`, and the
+clocking check expects that constraint and a pass at it. nextpnr prints the override with its two
+figures swapped:
+
+```
+Info: constraining clock net 'clk_osc' to 71.30 MHz
+Warning:     Overriding derived constraint of 71.3 MHz on net clk_osc with user-specified constraint of 62.0 MHz.
+Info: Max frequency for clock               'clk_osc': 914.08 MHz (PASS at 71.30 MHz)
+```
+
+`flow/clocking/run.sh` passes 28 of 28. The crossing table's osc rows now follow its own rule of one
+period of the faster clock (14.03 ns for ref_clk and the pins, 8.00 ns with clk_eth, 10.00 ns with
+clk_sram, 12.29 ns with clk_drv), and `scripts/check_crossings.py` fails a row whose bound is
+longer than that period in the routed report; the old 16.10 ns row fails it
+(`tb/unit/flow_crossings`, case `wide_bound`).
