@@ -35,19 +35,19 @@ The counts of all instances of a module are merged.
 
 ## Result
 
-The figures are from the tree of the README's status commit with the top-level checks of the
-trace, the flash update and the clock monitor's counts added to the `closed` scenario (those checks
-are part of that commit). The three scenarios passed. Generated sources (`sense_sine.v`, the sine
-table loaded in an `initial` block) are left out of the count.
+The figures are from commit 23ddf94, whose top-level testbench starts every scenario through the
+PHY model and checks the PHY reset pulse. The three scenarios passed. Generated sources
+(`sense_sine.v`, the sine table loaded in an `initial` block) are left out of the count.
 
 ```
 coverage: generated sources left out: rtl/sense/sense_sine.v
-  total                             4371    3959    90.6%
-coverage: PASS, total 90.6% meets the release limit of 90 % (release check, not CI)
+  total                             4386    3976    90.7%
+coverage: PASS, total 90.7% meets the release limit of 90 % (release check, not CI)
 ```
 
-An earlier run on the same RTL without the flash, trace-status and clock-monitor checks gave
-3,933 of 4,371 lines, 89.98 %, and failed the limit. The per-file table is in `table.txt`.
+The run before the PHY reset was timed in osc (commit cfb5c42) gave 3,959 of 4,371 lines, 90.6 %.
+An earlier run on that RTL without the flash, trace-status and clock-monitor checks gave 3,933 of
+4,371 lines, 89.98 %, and failed the limit. The per-file table is in `table.txt`.
 
 ## Least-covered files
 

@@ -42,9 +42,9 @@ these signals off `drv_en`, `rail_en`, `pwm_oe` and `drv` here.
 
 ## Result
 
-Run on commit 2e00a54 (the tree of the README's status table, with the engine's declarations
-moved ahead of their use so that Icarus elaborates it; Icarus could not elaborate the engine at
-cfb5c42).
+Run on commit 23ddf94, with the PHY reset timed in osc (`phy_rst_n` is low and known from time 0
+and stays low through the 40 us, because its pulse is 2^20 osc cycles). The same 44 checks passed
+on commit 2e00a54 with the same reset times.
 
 | Event | Time |
 |---|---|
