@@ -66,7 +66,7 @@ pack: synth
 
 pnr: synth
 	@for v in $(VARIANTS); do \
-	  scripts/stage pnr-$$v-$(SEED) build/synth/rfg_$$v.json $(LPF) constraints/crossings.tsv scripts/pnr.sh \
+	  scripts/stage pnr-$$v-$(SEED) build/synth/rfg_$$v.json $(LPF) constraints/crossings.tsv flow/floorplan.py scripts/pnr.sh \
 	    scripts/timing_summary.py scripts/hold_check.py scripts/check_crossings.py \
 	    -- scripts/pnr.sh $$v route $(SEED) || exit 1; \
 	done

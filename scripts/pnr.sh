@@ -24,7 +24,7 @@ case $mode in
   route)
     out=build/pnr/$variant-$seed
     mkdir -p "$out"
-    echo "route $variant seed $seed: nextpnr-ecp5 --placer static --no-tmdriv, router1"
+    echo "route $variant seed $seed: nextpnr-ecp5 --placer static --no-tmdriv, floorplan, router1"
     start=$(date +%s)
     rm -f "$out/report.json"
 
@@ -32,7 +32,7 @@ case $mode in
     # complete image. Stop a router that does not converge, so that a release ends.
     limit=${PNR_TIMEOUT:-14400}
     timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" --lpf "$lpf" --placer static --no-tmdriv \
-      --seed "$seed" \
+      --pre-place flow/floorplan.py --seed "$seed" \
       --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log" \
       --textcfg "$out/rfg.config" --write "$out/routed.json" -q || status=$?
     echo "route $variant seed $seed: nextpnr exit ${status:-0} after $(( $(date +%s) - start )) s"

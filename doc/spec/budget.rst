@@ -82,32 +82,68 @@ listed in the README's known issues with the measured figures of each image.
      - Measured
      - Within budget
    * - ADC lane receivers, gearboxes and lane training
-     - 5,792 / 0 / 0
+     - 5,781 / 0 / 0
      - yes
    * - Harmonic demodulators with arc detection
-     - 20,815 / 140 / 48
+     - 20,954 / 140 / 48
      - yes
    * - Calibration and power
-     - 10,692 / 12 / 32
+     - 10,565 / 12 / 32
      - yes
    * - Loops
-     - 12,354 / 0 / 16
-     - yes, 1,346 LUTs left for pulsed leveling
+     - 12,433 / 0 / 16
+     - yes, 1,267 LUTs left for pulsed leveling
    * - Drive serializers and rail PWM
-     - 3,275 / 0 / 0
+     - 3,281 / 0 / 0
      - yes
    * - Trace capture, SRAM controller and calibration store
-     - 2,874 / 1 / 0
+     - 2,905 / 1 / 0
      - yes
    * - Ethernet MAC, register and trace engine, flash update
-     - 4,962 / 6 / 0
+     - 5,005 / 6 / 0
      - yes
    * - Register crossings, safety, resets and top level
-     - 1,773 / 0 / 0
+     - 1,825 / 0 / 0
      - yes
    * - Total
-     - 62,537 / 159 / 96
-     - yes, 74.8 % of the device's LUTs
+     - 62,749 / 159 / 96
+     - yes, 75.0 % of the device's LUTs
 
 The measured figures are the unit report of the synthesis stage (``scripts/utilization.py
-units``) on the tree of the README's status table. Variant B is not synthesized yet.
+units``) of commit e84bb3c. Variant B is not synthesized yet.
+
+Floorplan
+~~~~~~~~~
+
+The device has three rows of MULT18X18D (rows 10, 34 and 58 of nextpnr's grid) and four rows of
+DP16KD (rows 22, 46, 70 and 82). Left to the placer, the multipliers of three sensing channels and
+of the loops went into the DSP row at row 58 and the demand for wiring around it was about twice
+the die's average, which router1 and router2 could not route. ``flow/floorplan.py`` gives each
+sensing channel rows of its own, and ``make pnr`` runs it before placement. Only the multipliers
+and block RAMs are constrained. The logic of each unit is placed freely around them.
+
+.. list-table:: Rows of the multipliers and block RAMs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - MULT18X18D row
+     - DP16KD row
+   * - Sensing channel 0
+     - 10
+     - 22
+   * - Sensing channel 1
+     - 34
+     - 46
+   * - Sensing channel 2
+     - 58
+     - 70
+   * - Sensing channel 3
+     - 58
+     - 82
+   * - Loops
+     - 34
+     - free
+   * - Trace, MAC and engine
+     - none
+     - free
