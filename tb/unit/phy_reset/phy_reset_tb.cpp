@@ -105,6 +105,14 @@ public:
         return limit;
     }
 
+    // Start up and run into the quiet time after the power-up pulse
+    void settle()
+    {
+        reset(3);
+        edges_until_high(3 * kPulse);
+        edges_high(100);
+    }
+
     // Raise host_reset for the next edge, and drop it after that edge when it is a strobe
     void request(bool strobe)
     {
@@ -143,9 +151,7 @@ void test_strobe(VerilatedContext* context)
 {
     std::printf("one-cycle request\n");
     Bench bench(context);
-    bench.reset(3);
-    bench.edges_until_high(3 * kPulse);
-    bench.edges_high(100);
+    bench.settle();
 
     bench.request(true);
     const long fall = bench.dut->phy_rst_n ? 1 + bench.edges_high(2) : 0;
@@ -162,9 +168,7 @@ void test_level(VerilatedContext* context)
 {
     std::printf("request held high\n");
     Bench bench(context);
-    bench.reset(3);
-    bench.edges_until_high(3 * kPulse);
-    bench.edges_high(100);
+    bench.settle();
 
     bench.request(false);
     const long edges = bench.edges_until_high(3 * kPulse);
@@ -182,9 +186,7 @@ void test_restart(VerilatedContext* context)
 {
     std::printf("request during a pulse\n");
     Bench bench(context);
-    bench.reset(3);
-    bench.edges_until_high(3 * kPulse);
-    bench.edges_high(100);
+    bench.settle();
 
     bench.request(true);
     const long first = bench.edges_until_high(kPulse / 2);
@@ -237,9 +239,7 @@ void test_osc_reset(VerilatedContext* context)
 {
     std::printf("osc reset in mid-traffic\n");
     Bench bench(context);
-    bench.reset(3);
-    bench.edges_until_high(3 * kPulse);
-    bench.edges_high(100);
+    bench.settle();
 
     // reset while high
     bench.dut->rst = 1;
