@@ -32,15 +32,15 @@ python3, python3-docutils, python3-pygments) and then runs the test command, `ma
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | the CI test command: lint, LPF check, document check, model build, every unit testbench (with the routed crossing and hold checks on the clocking-check design) and the top-level testbench, then the planted faults of `tests/mutants.tsv`; synthesis of variant A and pack with the full LPF beside the simulations | about 25 min |
+| `make test` | the CI test command: lint, LPF check, document check, model build, every unit testbench (with the routed crossing and hold checks on the clocking-check design) and the top-level testbench, then the planted faults of `tests/mutants.tsv`; synthesis of variant A and pack with the full LPF beside the simulations | about 17 min |
 | `make full` | full-length runs in Verilator (load steps, arc latency, long arc-free runs, the trace rate run) and the model accuracy and closed-loop runs, figures into `runs/` | about 15 min on 15 cores |
-| `make pnr SEED=n` | place and route variant A with nextpnr-ecp5, static placer and router1, then the hold check of the routed log | about an hour |
-| `make crossings` | routed delay of every clock crossing against its bound | seconds |
+| `make pnr SEED=n` | place and route variant A with nextpnr-ecp5 (static placer for wire length alone, router1), then the clock, hold and crossing checks of the routed seed; nextpnr is stopped after `PNR_TIMEOUT` seconds (4 hours unless set) | up to the limit |
+| `make crossings` | routed delay of every clock crossing against its bound, on every seed of `SEEDS` | seconds |
 | `make fourstate` | the four-state Icarus run of the whole design | under a minute |
 | `scripts/coverage.sh` | line coverage of the RTL under the top-level testbench, generated sources left out | about 6 min |
 | `make model` | the Murphi models of the host protocol (installs nothing; needs Debian's rumur) | minutes |
 | `make flash-image FLASH_UPDATE=a.bit FLASH_GOLDEN=b.bit` | the multi-boot flash image from two bitstreams with ecpmulti, checked by `scripts/check_boot.py` | seconds |
-| `make release` | everything above from a clean checkout, on four seeds | hours |
+| `make release` | everything above from a clean checkout, the four seeds side by side through `scripts/seeds.sh`, which reports each seed and fails if any fails | hours |
 
 Stages are redone when the content of their inputs changes, never because of dates
 (`scripts/stage`). To keep results between sessions, make `build/` a link to a folder outside the
@@ -48,8 +48,9 @@ checkout before the first run.
 
 ## Status
 
-The figures below were measured on the tree at commit cfb5c42, except where a row names its own
-run record, which says which tree it ran on. `make test` (the CI command) passes on that tree.
+The synthesis, place-and-route, coverage and four-state figures below were measured on commits
+e84bb3c to 8db917f, whose RTL is the same, and `make test` (the CI command) passes on the tree of
+this README. Rows that name a run record come from the tree that record names.
 Variant B is specified and modelled; its image is not built.
 
 | Target | Status | Figure and run |
@@ -63,36 +64,40 @@ Variant B is specified and modelled; its image is not built.
 | Peak power after a 10 us or 100 us arc within 110 % of setpoint | met | RTL 100.4 to 100.7 % at 500 W (`runs/full`); model +0.53 % from 100 W to 1 kW, +2.4 % at 50 W (`runs/closed_loop`) |
 | Trace of 576 Mb/s with no record lost while the host reads at the gigabit line rate; SRAM traffic against its 70 % efficiency | met in the unit rate run | 575.5 Mb/s, 0 records lost, readout at 99.8 % of line rate, controller efficiency 83.5 %, SRAM busy 40.8 % of cycles (`runs/trace`); at the top level the CI scenario `closed` reads trace records through the MAC, engine and SRAM and checks them |
 | Calibration tables from the SRAM store, reloaded after a dp reset without the host | met | CI scenarios `closed` (CAL_UPLOAD and CAL_ACTIVATE) and `resets` (reload without the host) (`tb/top/run.sh`) |
-| Full register and trace engine with sessions, replay window and response cache; every protocol counterexample against the RTL; a resent write executes once | met | `tb/unit/host_engine` with the MAC, loss, duplication, reordering and bad FCS: 57 checks and 12 protocol cases to their end |
+| Full register and trace engine with sessions, replay window and response cache; every protocol counterexample against the RTL; a resent write executes once | met | `tb/unit/host_engine` with the MAC, loss, duplication, reordering and bad FCS: 89 checks and 12 protocol cases to their end, the register traffic, domain resets and late-write time-out also at 52.7 and 71.3 MHz osc with each time-out 1024 osc periods (`runs/host_engine`) |
 | Flash update selects the golden image after an update interrupted at each step | met in simulation | `tb/unit/flash` (five interruptions judged by `scripts/check_boot.py`) and `tb/unit/flash_spec`; nothing on a board |
 | ADC lane alignment with DELAYF, trained at start-up and on request | met in simulation | `tb/unit/adc_train` (skewed lanes, edges of the range, stuck lanes, reversed bit order); all four ADCs trained at start-up in every top-level scenario |
-| Every clock met in the routed image, hold too, on the committed seed and one of three others | not met | attempt 7 (before the complete shell): every clock met but clk_dp, 73.9 and 87.0 MHz on seeds 1 and 2; attempts 8 and 9 (complete shell, 78 % and 74.8 % fill): nine of twelve clocks short in nextpnr's estimates after placement, clk_dp 46 to 54 MHz; router1 did not converge (140,000 to 190,000 arcs left after 53 to 96 minutes) (`runs/pnr`, known issue 1) |
-| Hold checked in the routed image | checked, no violation | nextpnr-ecp5 0.11 times min delays after routing; `scripts/hold_check.py` reads them and fails on a planted report; attempt 7 has no violation on seeds 1 and 2 (`runs/pnr`) |
+| Every clock met in the routed image, hold too, on the committed seed and one of three others | not met: the complete image does not route | `make pnr` at 8db917f on seeds 1 to 4 (`make release`'s seed step, from a clean checkout): router1 stopped at its limit of 9,000 s with 76,936, 90,481, 65,876 and 33,979 arcs left, so no seed has routed timing; attempt 7, the last routed image (before the complete shell), met every clock but clk_dp (73.9 and 87.0 MHz) (`runs/pnr`, known issue 1) |
+| Hold checked in the routed image | not checked on the complete image | `scripts/hold_check.py` requires the routed section and fails on each of the four unrouted seeds; attempt 7 had no violation on seeds 1 and 2 (`runs/pnr`) |
 | Every port has its pin and I/O standard | met | every port bit in its bank and standard (`make lpf-check`); pack with no allow-unconstrained option |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on the last routed image (attempt 7), not yet checked on the complete shell | `constraints/crossings.tsv` lists the new crossings (`runs/pnr`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not checked on the complete image | every routed seed is checked by `make pnr` and `make crossings`; none of the four seeds of 8db917f routed, so the check failed on each for want of a routed report; the table's osc rows now follow its rule with clk_osc at 71.3 MHz, and the check fails a bound longer than one period of the faster clock (`tb/unit/flow_crossings`); met on attempt 7 |
 | Host protocol and trace ring model-checked before their RTL | met for the protocol | four Murphi runs pass and 13 planted faults are each caught (`model/murphi`) |
-| Testbench line coverage of 90 % of the RTL's own lines | met | 90.6 % of 4,371 lines, generated sources left out (`scripts/coverage.sh`, `runs/coverage`) |
-| No unknown control output after reset in a four-state run | met at 2e00a54 | 44 checks in Icarus (`make fourstate`, `runs/fourstate`); at cfb5c42 Icarus could not elaborate the engine, which the next commit fixed by moving declarations |
-| Resource budget per unit | met for variant A | 62,537 LUT4 equivalents, 159 DP16KD, 96 MULT18X18D, every unit within its budget (specification, Resource budget) |
+| Testbench line coverage of 90 % of the RTL's own lines | met | 90.7 % of 4,386 lines, generated sources left out (`scripts/coverage.sh`, `runs/coverage`) |
+| No unknown control output after reset in a four-state run | met | 44 checks in Icarus (`make fourstate`, `runs/fourstate`) |
+| Resource budget per unit | met for variant A | 62,749 LUT4 equivalents, 159 DP16KD, 96 MULT18X18D, every unit within its budget (specification, Resource budget) |
 | Variant B within 5 % of the requirements' table in every column | not met | see known issue 6 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not built, with its reason.
 
-1. **Timing is not closed in the routed image.** The last image routed before the shell was
-   complete (attempt 7, seeds 1 and 2) met every clock but clk_dp, at 73.9 and 87.0 MHz against
-   94.92 MHz. Its worst paths ran through unregistered multipliers and a register-write decode
-   into the arc detector's current gate; both are now registered. With the whole shell in
-   (SRAM controller, trace, MAC, engine, flash update, lane training) the image fills 74.8 % of
-   the LUTs. Placed at 78 % and 74.8 % (attempts 8 and 9), nextpnr's estimates missed nine of
-   twelve clocks, the SRAM and Ethernet clocks among them, although every new unit meets a third
-   above its clock out of context: the units sit far from their pins (the MAC and engine in the
-   middle of the die, between RGMII pins on the top and bottom edges). No placement constraint or
-   floorplan region is used yet, router1 did not converge on the complete shell (about 140,000
-   arcs left on the best seed after 96 minutes), a first placement with a region for the MAC and
-   engine did not legalise with the static placer, and only seeds 1 and 2 have been run
-   (`runs/pnr`).
+1. **The complete image does not route, so no clock, hold or crossing figure exists for it.** Three
+   attempts on the complete shell (8, 9 and 10 in `runs/pnr`) did not route: router1 with
+   timing-driven static placement on two seeds; router2 and router1 after static and heap placement,
+   timed or for wire length alone; and router1 after a floorplan that gives each sensing channel its
+   own DSP and block RAM rows (`flow/floorplan.py`, now part of `make pnr`). The best figure is seed
+   4 of `make pnr` at 8db917f with 33,979 of 311,611 arcs unrouted when it was stopped at its 9,000
+   s limit; an experiment that put two channels in each half of the die (not in the flow) reached
+   22,349 after 223 minutes. The cause is wiring demand in the sensing channels: they hold 58 % of
+   the wire, each channel's 1,152-bit delay lines write and read 32 block RAMs every cycle, and
+   their 140 block RAMs and 80 multipliers (of 159 and 96 used) pull the channels' logic into bands
+   around the device's few DSP and block RAM rows, where the estimated demand is about twice the
+   die's average. The floorplan cut the wire by 12 % and did not remove the hot bands. Making the
+   image routable needs less wiring in the sensing channels (narrower or time-shared delay lines and
+   mixers), which is not built. nextpnr's estimates after placement miss most clocks (clk_dp 30 to
+   47 MHz on the four seeds without the floorplan). The last routed image (attempt 7, before the
+   shell was complete, 69 % fill) met every clock but clk_dp, 73.9 and 87.0 MHz against 94.92 MHz,
+   with no hold violation.
 2. **An arc that burns into a restart on a rail run down to about 0 V is blanked 1,307.7 ns after
    its first current at the ADC pins** (band run at -5 % with 50 us of quiet load), because the
    current stays below any gate above the noise for about 1.2 us. The impedance floor now checks
@@ -118,10 +123,10 @@ Each entry is a missed target, a failing test or a part not built, with its reas
    50 W start-up peak is +2.9 % in the model (open). Its budget misses the requirements' 5 %
    window: 67,000 LUT4 equivalents against at most 50,610 and 166 block RAMs against at most 115
    (specification, Resource budget).
-7. **Area is above the requirements' estimate:** 62,537 LUT4 equivalents against 48,200 (1.30),
-   159 DP16KD against 110 and 96 MULT18X18D against 96 (synthesis stage of the status commit).
+7. **Area is above the requirements' estimate:** 62,749 LUT4 equivalents against 48,200 (1.30),
+   159 DP16KD against 110 and 96 MULT18X18D against 96 (synthesis stage of e84bb3c).
    The demodulators' delay lines take 128 block RAMs because of their write and read bandwidth;
-   the lane training makes the ADC unit 2.07 times its row; the loops are 1.63 times theirs after
+   the lane training makes the ADC unit 2.06 times its row; the loops are 1.64 times theirs after
    their arithmetic was made sequential, which took 9 % off them.
 8. **TRIM.prop_shift = 0 is accepted but the loop's proportional correction then adds no
    damping** (R29, not fixed).
@@ -130,11 +135,13 @@ Each entry is a missed target, a failing test or a part not built, with its reas
    order of the drive outputs follows the family convention of the generic DDR primitives (first
    bit on D0); the lane training finds the IDDR71B order on a board and reports it.
 10. **Release items not done:** the gate-level smoke test on the synthesized netlist, the
-    bitstream, nextpnr on four seeds, and the RGMII timing budget. The SRAM budget is in the
+    bitstream (no seed routes), and the RGMII timing budget. The SRAM budget is in the
     specification with assumed part figures; its read-data hold margin is only 0.33 ns.
 11. **The Murphi models are cut down to finish in five minutes:** the message model never combines
     link reordering with clock loss, register requests and trace reads are checked in separate
     configurations, and calibration upload and activation are not modelled (`model/murphi/README.md`).
+    The pipeline model has no host FREEZE, so a FREEZE that meets a record start is checked only
+    in `tb/unit/trace`.
 12. **After a clock restarts, the clock monitor clears its flag only after a whole window** (about
     8 us), so a host must wait that long before it clears the safe state.
 13. **The trace rate run is a unit run** (capture, ring, SRAM controller and SRAM model, with the
@@ -148,8 +155,7 @@ Each entry is a missed target, a failing test or a part not built, with its reas
     3.5 hours on either of two seeds, though it places the unit inside the whole image.
 15. **The MAC counts frames lost in its buffer at an eth_rx reset as accepted**, and frames that
     end within a few cycles of either reset may go uncounted.
-16. **The CI takes about 25 minutes** against the 20-minute aim, most of it in the unit stage.
-17. **The PHY management controller is not built:** mdc, mdio_out and mdio_oe are held low, so the
+16. **The PHY management controller is not built:** mdc, mdio_out and mdio_oe are held low, so the
     PHY's settings, such as the RGMII internal delays that the interface assumes, come from its
     straps.
 
@@ -162,6 +168,6 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 | `tb/` | unit testbenches (`tb/unit/<unit>/` from the specification, `equiv/` against the model), the top-level testbench `tb/top/`, primitive models `tb/primitives/` |
 | `constraints/` | the LPF, generated by `scripts/pinplan.py`, and the crossing table |
 | `mk/` | make fragments: the Murphi models and the flash image |
-| `flow/` | synthesis, clocking check and out-of-context scripts |
+| `flow/` | synthesis, clocking check, floorplan and out-of-context scripts |
 | `runs/` | figures and short records of the runs that decided something |
 | `tests/` | test inputs (`tests/cases/`) and the planted-fault table |

@@ -199,3 +199,67 @@ data pins (columns 88 to 125, rows 68 to 94). The static placer did not finish i
 legalisation in 36 minutes, where it takes about 5 without the region, so the run was stopped and
 gave no figures. Regions with the static placer need either looser bounds or a placer that takes
 them (the heap placer takes region constraints), which is the next thing to try.
+
+## Attempt 10: the mended shell, three placers, both routers and a floorplan of the hard blocks
+
+The netlist of commit e84bb3c (62,749 LUT4 equivalents, 75.0 %, 59,204 flip-flops, 159 DP16KD,
+96 MULT18X18D) carries the PHY reset in osc and the trace writer's FREEZE mend, and clk_osc is now
+timed at 71.3 MHz. Experiments on the netlist of da8c033 (62,585 LUT4 equivalents) ran side by
+side with it. Each line below is one seed, stopped by hand or by its limit unless it says
+otherwise.
+
+| Run | Placement | Wire after placement | Router | Result |
+|---|---|---|---|---|
+| e1, seed 1 | static, timing-driven | 887,269 | router2 | overused wires 52,354 at iteration 6, then rising to 79,628 at iteration 12 |
+| e3, seed 2 | static, timing-driven | 844,617 | router2 | 47,682 at iteration 6, 56,894 at iteration 10 |
+| e5, seed 1 | static, wire length only | 827,075 | router2 | 47,459 at iteration 5, 62,226 at iteration 10 |
+| heap, seeds 1 and 2 | heap, default | none | | "Unable to find legal placement" for a flip-flop after 10,001 attempts |
+| heap, seeds 1 and 2 | heap, no attempt limit | 1,041,365 and 1,017,739 | router2 | 95,966 and 90,860 overused at iterations 3 and 4 |
+| e6, seed 3 | static, wire length only | 771,278 | router1 | 133,599 arcs left after 76 min, the last thousand taking 203 s |
+| rel10, seeds 1 to 4 (`make pnr` at e84bb3c) | static, wire length only | 760,450 to 808,754 | router1 | 223,676, 206,421, 278,210 and 186,922 arcs left after about 60 min, each thousand taking 250 to 500 s |
+| f1, seed 1 | static, channels 0 and 1 in the upper half of the die, 2 and 3 in the lower | 724,711 | router1 | 22,349 arcs left after 223 min of routing, still falling slowly when stopped |
+| f3, seed 1 | static, one quadrant per channel | none | | strict legalisation did not finish in 45 min |
+| q1, seed 1 | static, one DSP and one block RAM row per channel, loops in DSP row 10 | 751,672 | router1 | 47,368 arcs left after 182 min of routing |
+| q2, seed 1 | as q1 with the loops in DSP row 34 (`flow/floorplan.py`) | 713,642 | router2 | overused wires 34,501 at iteration 7, 43,039 at iteration 11 |
+| rel11, seeds 1 to 4 (`make pnr` at 8db917f, from a clean checkout) | static, wire length only, `flow/floorplan.py` | 703,196 to 734,174 | router1 | stopped at 9,000 s with 76,936, 90,481, 65,876 and 33,979 arcs left (seeds 1 to 4), after about 140 min of routing |
+
+router2 lowered its overuse for five to seven iterations on every placement and then let it rise,
+as in attempt 2. router1 makes steady progress for about half an hour and then slows to tens or
+hundreds of seconds for each thousand arcs, ripping up the same congested wires. No run finished
+routing. The release runs (rel11) are the result of `make pnr`: every seed was stopped at
+`PNR_TIMEOUT` = 9,000 s, and its summary, hold check and crossing check failed for want of a
+routed report, so `scripts/seeds.sh` reported four failed seeds:
+
+```
+route A seed 4: nextpnr stopped after the limit of 9000 s (PNR_TIMEOUT), last router line: Info:     719000 |   242496     464889 |  581   419 |     33979|      13.18    8430.35|
+hold: FAIL, the log has no 'Routing complete' line, so no routed timing was reported
+seed 1: failed (exit 2)
+seed 2: failed (exit 2)
+seed 3: failed (exit 2)
+seed 4: failed (exit 2)
+seeds: 0 passed, 4 failed
+```
+
+### Where the wiring is
+
+A placement-only run of the flow of e84bb3c (seed 1) was read back, and the demand for wire
+estimated per tile from every net's bounding box (RUDY, the half perimeter spread over the box).
+The die averages 90 per tile. The densest 8 x 8 blocks, 150 to 184, all lie along DSP row 58 and
+belong to the sensing channels and the loops. Of that row's 52 multipliers 48 were used (channels
+0, 2 and 3 and the loops), while DSP row 10 held 5. The placer draws the hard blocks of three
+channels into the middle of the die, because the SRAM, trace and Ethernet logic fill the top rows
+near their pins, and every channel's 38 block RAMs and 20 multipliers pull its logic after them.
+The four sensing channels hold 58 % of the wire and the loops 13 %.
+
+`flow/floorplan.py` (run by `make pnr` from commit 8db917f) constrains only the multipliers and
+block RAMs: channel 0 to DSP row 10 and block RAM row 22, channel 1 to rows 34 and 46, channels 2
+and 3 to DSP row 58 and block RAM rows 70 and 82, and the loops' multipliers to row 34. On seed 1
+this cut the wire from 808,754 to 713,642 and the mean demand from 90.3 to 82.7 per tile, and the
+densest block from 184 to 177 (now around block RAM row 46). The hot band remains, because each
+channel's delay lines are 1,152 bits wide and every one of its 32 delay-line block RAMs is written
+and read each cycle.
+
+`placement.png` shows seed 1 of the flow of 8db917f with the floorplan, from a placement-only run
+that gave the same wire length as the release run of that seed (713,642). The loops fill the
+middle of the die from the right, the MAC and engine sit in the lower right next to the RGMII
+data pins, and the sensing channels spread along their rows from the ADC pins on the left.
