@@ -23,8 +23,8 @@ and the release compares it with this budget.
      - 6,000 / 0 / 0
    * - Harmonic demodulators with arc detection
      - 18,400 / 24 / 48
-     - 21,200 / 140 / 48
-     - 21,200 / 140 / 48
+     - 24,800 / 80 / 48
+     - 24,800 / 80 / 48
    * - Calibration and power
      - 10,400 / 24 / 32
      - 10,800 / 12 / 32
@@ -51,8 +51,8 @@ and the release compares it with this budget.
      - 2,800 / 0 / 0
    * - Total
      - 48,200 / 110 / 96
-     - 67,000 / 166 / 98
-     - 67,000 / 166 / 98
+     - 70,600 / 106 / 98
+     - 70,600 / 106 / 98
    * - Device (LFE5U-85F)
      - 
      - 83,640 / 208 / 156
@@ -61,16 +61,18 @@ and the release compares it with this budget.
 The budget of the fixed part is the same in both images, because its netlist and placement are.
 Variant B's loops (two leveling loops and two balance loops) take the loop row of variant A.
 
-The demodulators' 128 block RAMs are their delay lines. Each stage of each word writes and reads
-one line in every dp cycle, 1,152 bits per output per cycle, and a DP16KD moves 36 bits each way
-per cycle in its 512 x 36 mode, so the delay lines need 32 block RAMs per output whatever their
-depth, or about 1,800 LUT sites per output in distributed RAM (Harmonic demodulators, Resources).
-Block RAM is the cheaper choice at this fill, and the budget keeps it.
+Each stage of each demodulator word writes and reads one delay line in every dp cycle, 1,152 bits
+per output per cycle, and a DP16KD moves 36 bits each way per cycle in its 512 x 36 mode, so all
+the lines in block RAM need 32 block RAMs per output whatever their depth, and all of them in
+distributed RAM about 1,800 LUT sites per output (Harmonic demodulators, Resources). The
+demodulators keep the lines of stages 1 and 2 in 68 block RAMs and those of stages 3 and 4 in
+distributed RAM, because with every line in block RAM the wiring to and from the block RAM rows
+could not be routed.
 
-Against the requirements' table the budget is 1.39 times the LUTs, 1.51 times the block RAMs and
+Against the requirements' table the budget is 1.46 times the LUTs, 0.96 times the block RAMs and
 1.02 times the multipliers. The requirements hold variant B within 5 % of the table's totals in
 every column, that is at most 50,610 LUTs, 115 block RAMs and 100 multipliers. Variant B's budget
-meets the multiplier column and misses the LUT column by 16,390 and the block RAM column by 51.
+meets the block RAM and multiplier columns and misses the LUT column by 19,990.
 The table's figures are estimates (the design review of the architecture, R9), and the miss is
 listed in the README's known issues with the measured figures of each image.
 
@@ -82,35 +84,35 @@ listed in the README's known issues with the measured figures of each image.
      - Measured
      - Within budget
    * - ADC lane receivers, gearboxes and lane training
-     - 5,781 / 0 / 0
+     - 5,796 / 0 / 0
      - yes
    * - Harmonic demodulators with arc detection
-     - 20,954 / 140 / 48
+     - 24,738 / 80 / 48
      - yes
    * - Calibration and power
-     - 10,565 / 12 / 32
+     - 10,602 / 12 / 32
      - yes
    * - Loops
-     - 12,433 / 0 / 16
-     - yes, 1,267 LUTs left for pulsed leveling
+     - 12,453 / 0 / 16
+     - yes, 1,247 LUTs left for pulsed leveling
    * - Drive serializers and rail PWM
-     - 3,281 / 0 / 0
+     - 3,278 / 0 / 0
      - yes
    * - Trace capture, SRAM controller and calibration store
-     - 2,905 / 1 / 0
+     - 2,927 / 1 / 0
      - yes
    * - Ethernet MAC, register and trace engine, flash update
-     - 5,005 / 6 / 0
+     - 4,961 / 6 / 0
      - yes
    * - Register crossings, safety, resets and top level
-     - 1,825 / 0 / 0
+     - 1,818 / 0 / 0
      - yes
    * - Total
-     - 62,749 / 159 / 96
-     - yes, 75.0 % of the device's LUTs
+     - 66,573 / 99 / 96
+     - yes, 79.6 % of the device's LUTs
 
 The measured figures are the unit report of the synthesis stage (``scripts/utilization.py
-units``) of commit e84bb3c. Variant B is not synthesized yet.
+units``) of the tree whose sense_output keeps stages 3 and 4 in distributed RAM. Variant B is not synthesized yet.
 
 Floorplan
 ~~~~~~~~~

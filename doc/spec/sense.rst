@@ -222,8 +222,10 @@ identical results at the ports in every cycle.
 
    * - Parameters
      - Form
-   * - DELAY_FLOPS = 0, DELAY_BLOCK = 4'b1111 (default)
+   * - DELAY_FLOPS = 0, DELAY_BLOCK = 4'b1111
      - every line in DP16KD block RAM
+   * - DELAY_FLOPS = 0, DELAY_BLOCK = 4'b0011 (default)
+     - the lines of stages 1 and 2 in DP16KD block RAM, of stages 3 and 4 in distributed RAM
    * - DELAY_FLOPS = 0, DELAY_BLOCK bit s - 1 clear
      - the lines of stage s in distributed RAM (TRELLIS_DPR16X4), with one write-and-read
        position counter per stage
@@ -828,20 +830,20 @@ Resources and timing
      - Four outputs
      - Architecture estimate
    * - LUT sites (TRELLIS_COMB)
-     - 5,872
-     - 23,488
+     - 6,823
+     - 27,292
      - 18,400
    * - Flip-flops
-     - 5,642
-     - 22,568
+     - 5,042
+     - 20,168
      - 
    * - Distributed RAM write ports (TRELLIS_RAMW)
-     - 0
-     - 0
+     - 144
+     - 576
      - 
    * - DP16KD
-     - 35
-     - 140
+     - 20
+     - 80
      - 24
    * - MULT18X18D
      - 12
@@ -858,10 +860,12 @@ The delay lines hold 12 x (27 + 23 + 23 + 23) = 1,152 bits of width, seven deep.
 RAM a 16x4 block takes six LUT sites (four as RAM and two for its write port), so the 300 blocks
 cost about 1,800 LUT sites per output, and the 48 position counters another 200. In block RAM
 they take 32 DP16KD per output and no LUT sites, which saves 1,998 LUT sites and 138 flip-flops
-per output. Because every line of the four stages fits into the 32 block RAMs exactly, no choice
-of fewer lines saves more LUT sites per block RAM, and more block RAMs would save nothing. The
-four outputs take 128 DP16KD for the delay lines, and with the 24 block RAMs of the rest of the
-design 152 of the 208 are used, which leaves 56 for the trace and Ethernet buffers. Flip-flop
+per output. Every line written to a block RAM must travel to the device's block RAM rows and
+back in every cycle, and with all four stages there the complete image could not be routed. The
+default form therefore keeps the lines of stages 1 and 2 (600 bits per output) in 17 DP16KD and
+the lines of stages 3 and 4 in 144 distributed RAM blocks next to their adders, which costs about
+950 LUT sites per output and halves the block RAM traffic (place and route record, attempt 11).
+The four outputs take 68 DP16KD for the delay lines and 80 with their sine tables. Flip-flop
 delay lines (DELAY_FLOPS = 1) were measured before the block RAM form at 5,377 LUT sites and
 13,324 flip-flops per output.
 

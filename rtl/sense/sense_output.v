@@ -2,7 +2,7 @@
 module sense_output #(
     parameter UNIT = 0,
     parameter DELAY_FLOPS = 0,
-    parameter [3:0] DELAY_BLOCK = 4'b1111
+    parameter [3:0] DELAY_BLOCK = 4'b0011
 ) (
     input clk,
     input rst,
