@@ -48,9 +48,10 @@ checkout before the first run.
 
 ## Status
 
-The synthesis, place-and-route, coverage and four-state figures below were measured on commits
-e84bb3c to 8db917f, whose RTL is the same, and `make test` (the CI command) passes on the tree of
-this README. Rows that name a run record come from the tree that record names.
+The synthesis and place-and-route figures below were measured on the RTL of commit 2af31af, the
+coverage and four-state figures on e84bb3c to 8db917f (whose RTL differs only in the delay-line
+form that 2af31af selects, which gives the same results at every port), and `make test` (the CI
+command) passes on the tree of this README. Rows that name a run record come from the tree that record names.
 Variant B is specified and modelled; its image is not built.
 
 | Target | Status | Figure and run |
@@ -67,37 +68,30 @@ Variant B is specified and modelled; its image is not built.
 | Full register and trace engine with sessions, replay window and response cache; every protocol counterexample against the RTL; a resent write executes once | met | `tb/unit/host_engine` with the MAC, loss, duplication, reordering and bad FCS: 89 checks and 12 protocol cases to their end, the register traffic, domain resets and late-write time-out also at 52.7 and 71.3 MHz osc with each time-out 1024 osc periods (`runs/host_engine`) |
 | Flash update selects the golden image after an update interrupted at each step | met in simulation | `tb/unit/flash` (five interruptions judged by `scripts/check_boot.py`) and `tb/unit/flash_spec`; nothing on a board |
 | ADC lane alignment with DELAYF, trained at start-up and on request | met in simulation | `tb/unit/adc_train` (skewed lanes, edges of the range, stuck lanes, reversed bit order); all four ADCs trained at start-up in every top-level scenario |
-| Every clock met in the routed image, hold too, on the committed seed and one of three others | not met: the complete image does not route | `make pnr` at 8db917f on seeds 1 to 4 (`make release`'s seed step, from a clean checkout): router1 stopped at its limit of 9,000 s with 76,936, 90,481, 65,876 and 33,979 arcs left, so no seed has routed timing; attempt 7, the last routed image (before the complete shell), met every clock but clk_dp (73.9 and 87.0 MHz) (`runs/pnr`, known issue 1) |
-| Hold checked in the routed image | not checked on the complete image | `scripts/hold_check.py` requires the routed section and fails on each of the four unrouted seeds; attempt 7 had no violation on seeds 1 and 2 (`runs/pnr`) |
+| Every clock met in the routed image, hold too, on the committed seed and one of three others | not met: the complete image routes, seven or eight clocks miss on each seed | `make pnr` at 2af31af on seeds 1 to 4, each from a fresh checkout: every arc routed; clk_dp 44.9 to 51.6 MHz against 94.92, clk_sram 55.4 to 64.3 against 100, clk_eth 72.7 to 76.9 against 125, clk_loop 40.7 to 45.7 against 47.46, clk_drv 72.5 to 79.2 against 81.38, clk_adc[1] 65.9 to 76.5 against 81.38; clk_osc 84.6 to 96.8 against 71.3 met (`runs/pnr` attempt 11, known issue 1) |
+| Hold checked in the routed image | met | `scripts/hold_check.py` on the four routed seeds of 2af31af: no hold violation (`runs/pnr` attempt 11) |
 | Every port has its pin and I/O standard | met | every port bit in its bank and standard (`make lpf-check`); pack with no allow-unconstrained option |
-| Every clock crossing listed, synchronized and bounded in the routed delays | not checked on the complete image | every routed seed is checked by `make pnr` and `make crossings`; none of the four seeds of 8db917f routed, so the check failed on each for want of a routed report; the table's osc rows now follow its rule with clk_osc at 71.3 MHz, and the check fails a bound longer than one period of the faster clock (`tb/unit/flow_crossings`); met on attempt 7 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 48 of 48 pairs within their bounds on each of the four routed seeds of 2af31af with the table of 831888b, which lists the ADC SPI outputs to their pins; the check fails an unlisted pair and a bound longer than one period of the faster clock (`tb/unit/flow_crossings`, `runs/pnr` attempt 11) |
 | Host protocol and trace ring model-checked before their RTL | met for the protocol | four Murphi runs pass and 13 planted faults are each caught (`model/murphi`) |
 | Testbench line coverage of 90 % of the RTL's own lines | met | 90.7 % of 4,386 lines, generated sources left out (`scripts/coverage.sh`, `runs/coverage`) |
 | No unknown control output after reset in a four-state run | met | 44 checks in Icarus (`make fourstate`, `runs/fourstate`) |
-| Resource budget per unit | met for variant A | 62,749 LUT4 equivalents, 159 DP16KD, 96 MULT18X18D, every unit within its budget (specification, Resource budget) |
+| Resource budget per unit | met for variant A | 66,573 LUT4 equivalents, 99 DP16KD, 96 MULT18X18D, every unit within its budget (specification, Resource budget; synthesis of the RTL of 2af31af) |
 | Variant B within 5 % of the requirements' table in every column | not met | see known issue 6 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not built, with its reason.
 
-1. **The complete image does not route, so no clock, hold or crossing figure exists for it.** Three
-   attempts on the complete shell (8, 9 and 10 in `runs/pnr`) did not route: router1 with
-   timing-driven static placement on two seeds; router2 and router1 after static and heap placement,
-   timed or for wire length alone; and router1 after a floorplan that gives each sensing channel its
-   own DSP and block RAM rows (`flow/floorplan.py`, now part of `make pnr`). The best figure is seed
-   4 of `make pnr` at 8db917f with 33,979 of 311,611 arcs unrouted when it was stopped at its 9,000
-   s limit; an experiment that put two channels in each half of the die (not in the flow) reached
-   22,349 after 223 minutes. The cause is wiring demand in the sensing channels: they hold 58 % of
-   the wire, each channel's 1,152-bit delay lines write and read 32 block RAMs every cycle, and
-   their 140 block RAMs and 80 multipliers (of 159 and 96 used) pull the channels' logic into bands
-   around the device's few DSP and block RAM rows, where the estimated demand is about twice the
-   die's average. The floorplan cut the wire by 12 % and did not remove the hot bands. Making the
-   image routable needs less wiring in the sensing channels (narrower or time-shared delay lines and
-   mixers), which is not built. nextpnr's estimates after placement miss most clocks (clk_dp 30 to
-   47 MHz on the four seeds without the floorplan). The last routed image (attempt 7, before the
-   shell was complete, 69 % fill) met every clock but clk_dp, 73.9 and 87.0 MHz against 94.92 MHz,
-   with no hold violation.
+1. **The complete image routes, but seven or eight clocks miss on every seed.** With the lines of
+   cascade stages 3 and 4 in distributed RAM (2af31af), `make pnr` routed every arc on seeds 1 to
+   4, with hold met and every crossing within its bound; clk_dp reaches 44.9 to 51.6 MHz against
+   94.92 MHz, clk_sram 55.4 to 64.3 against 100, clk_eth 72.7 to 76.9 against 125, clk_loop 40.7 to
+   45.7 against 47.46, clk_drv 72.5 to 79.2 against 81.38, rgmii_rxc 95.1 to 113.0 against 125, and
+   one or two ADC clocks 65.9 to 79.7 against 81.38 (`runs/pnr` attempt 11). The placement is for
+   wire length alone, because with every delay line in block RAM no placement of the complete
+   image routed (attempts 8 to 10). The critical paths of the routed seeds have not been read, and
+   a timing-driven placement of the routable netlist has not been run; both are next. Before the
+   shell was complete (attempt 7, 69 % fill) only clk_dp missed, at 73.9 and 87.0 MHz.
 2. **An arc that burns into a restart on a rail run down to about 0 V is blanked 1,307.7 ns after
    its first current at the ADC pins** (band run at -5 % with 50 us of quiet load), because the
    current stays below any gate above the noise for about 1.2 us. The impedance floor now checks
@@ -121,12 +115,12 @@ Each entry is a missed target, a failing test or a part not built, with its reas
    word, pair locks of the NCOs, a drive phase, a kept hierarchy for the fixed part) are not
    built, so there is no variant B RTL in the image, no routed image and no locked shell. Its
    50 W start-up peak is +2.9 % in the model (open). Its budget misses the requirements' 5 %
-   window: 67,000 LUT4 equivalents against at most 50,610 and 166 block RAMs against at most 115
+   window in its LUT column: 70,600 LUT4 equivalents against at most 50,610
    (specification, Resource budget).
-7. **Area is above the requirements' estimate:** 62,749 LUT4 equivalents against 48,200 (1.30),
-   159 DP16KD against 110 and 96 MULT18X18D against 96 (synthesis stage of e84bb3c).
-   The demodulators' delay lines take 128 block RAMs because of their write and read bandwidth;
-   the lane training makes the ADC unit 2.06 times its row; the loops are 1.64 times theirs after
+7. **Area is above the requirements' estimate:** 66,573 LUT4 equivalents against 48,200 (1.38),
+   99 DP16KD against 110 and 96 MULT18X18D against 96 (synthesis of the RTL of 2af31af).
+   The demodulators take 24,738 LUT4 equivalents, 1.34 times their row, of which about 3,800 hold
+   the delay lines of cascade stages 3 and 4 in distributed RAM so that the image routes; the lane training makes the ADC unit 2.06 times its row; the loops are 1.64 times theirs after
    their arithmetic was made sequential, which took 9 % off them.
 8. **TRIM.prop_shift = 0 is accepted but the loop's proportional correction then adds no
    damping** (R29, not fixed).
@@ -135,7 +129,7 @@ Each entry is a missed target, a failing test or a part not built, with its reas
    order of the drive outputs follows the family convention of the generic DDR primitives (first
    bit on D0); the lane training finds the IDDR71B order on a board and reports it.
 10. **Release items not done:** the gate-level smoke test on the synthesized netlist, the
-    bitstream (no seed routes), and the RGMII timing budget. The SRAM budget is in the
+    bitstream (no seed meets its clocks), and the RGMII timing budget. The SRAM budget is in the
     specification with assumed part figures; its read-data hold margin is only 0.33 ns.
 11. **The Murphi models are cut down to finish in five minutes:** the message model never combines
     link reordering with clock loss, register requests and trace reads are checked in separate

@@ -263,3 +263,45 @@ and read each cycle.
 that gave the same wire length as the release run of that seed (713,642). The loops fill the
 middle of the die from the right, the MAC and engine sit in the lower right next to the RGMII
 data pins, and the sensing channels spread along their rows from the ADC pins on the left.
+
+## Attempt 11: stages 3 and 4 of the delay lines in distributed RAM; the first routed complete images
+
+Two changes were tried side by side, each with `make pnr` run from a fresh checkout (its own work
+tree and an empty `build/`) on every seed given, `PNR_TIMEOUT` 12,500 to 15,000 s.
+
+| Run | Netlist | Floorplan | Result |
+|---|---|---|---|
+| rel12, seeds 1 to 4 | 62,749 LUT4 eq, 159 DP16KD (commit d5bee9a) | rows, and every other cell of channels 0 and 1 in the upper half of the die, of 2 and 3 in the lower | strict legalisation of the static placer did not finish in 50 minutes on any seed; stopped. Commit 21a5161 takes the halves out again |
+| as rel12 with DELAY_BLOCK = 4'b0011 and 4'b0001, seeds 1 and 2, and 1 | 66,573 and 68,506 LUT4 eq | rows and halves | the same: strict legalisation did not finish; stopped |
+| DELAY_BLOCK = 4'b0001, seeds 1 and 2 | 68,506 LUT4 eq (81.9 %), 67 DP16KD | rows (`flow/floorplan.py`) | 26,265 and 42,816 arcs left after 10,000 s of router1; stopped |
+| DELAY_BLOCK = 4'b0011, seeds 1 to 4 | 66,573 LUT4 eq (79.6 %), 59,492 FF, 99 DP16KD, 96 MULT18X18D | rows (`flow/floorplan.py`) | **routed every arc on all four seeds**; hold met; 48 of 48 crossings within their bounds |
+
+The last row is the flow and RTL of commit 2af31af (its RTL and flow files equal those of the work
+tree that ran them), with the crossing row of 831888b added afterwards: the first check of each
+seed failed the pair clk_dp to its pins (the ADC SPI outputs, 2.13 to 2.78 ns), which the table
+did not list; with the row (one dp period, 10.53 ns) `scripts/check_crossings.py` passes 48 of 48
+on the four routed reports. Every clock, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 94.92 | 45.57 | 44.90 | 51.58 | 49.50 |
+| clk_sram | 100.00 | 58.98 | 55.42 | 61.80 | 64.31 |
+| clk_eth | 125.00 | 75.48 | 76.89 | 72.72 | 76.47 |
+| rgmii_rxc | 125.00 | 95.11 | 112.96 | 100.51 | 97.81 |
+| clk_drv | 81.38 | 75.90 | 79.23 | 72.52 | 76.18 |
+| clk_loop | 47.46 | 42.62 | 40.73 | 43.38 | 45.70 |
+| clk_adc[0] | 81.38 | 70.15 | 107.01 | 79.67 | 71.20 |
+| clk_adc[1] | 81.38 | 68.61 | 65.94 | 69.85 | 76.49 |
+| clk_adc[2] | 81.38 | 97.58 | 94.24 | 112.20 | 115.53 |
+| clk_adc[3] | 81.38 | 109.81 | 108.85 | 105.55 | 113.12 |
+| clk_osc | 71.30 | 96.78 | 95.17 | 84.62 | 90.37 |
+| Router1 time (s) | | 10,347 | 7,193 | 10,104 | 5,764 |
+| Wire after placement | | 675,311 | 673,135 | 657,399 | 671,444 |
+
+Eight, seven, eight and eight clocks miss, so `scripts/seeds.sh` reports every seed as failed.
+The placement is for wire length alone (`--no-tmdriv`), because a timing-driven placement of the
+complete image could not be routed (attempts 8 to 10). The critical paths of these runs were not read
+yet; that reading, and a timing-driven placement now that the image routes, are the next steps.
+`hold_check.py` found no hold violation on any seed.
+
+`placement.png` still shows attempt 10's seed 1.
