@@ -112,7 +112,7 @@ listed in the README's known issues with the measured figures of each image.
      - yes, 79.6 % of the device's LUTs
 
 The measured figures are the unit report of the synthesis stage (``scripts/utilization.py
-units``) of the tree whose sense_output keeps stages 3 and 4 in distributed RAM. Variant B is not synthesized yet.
+units``) of the RTL of commit 2af31af. Variant B is not synthesized yet.
 
 Floorplan
 ~~~~~~~~~

@@ -822,7 +822,7 @@ The delay lines and sums keep their contents through a reset, as described above
 Resources and timing
 --------------------
 
-.. list-table:: One sense_output, default delay-line form (out of context, see the run record)
+.. list-table:: One sense_output, default delay-line form (out of context, run 12 of its run record)
    :header-rows: 1
 
    * - Resource
@@ -850,7 +850,8 @@ Resources and timing
      - 48
      - 48
 
-The LUT figure is 1.28 times the estimate, and the cascade sets it. Each output has twelve
+The LUT figure is 1.48 times the estimate, and the cascade and the distributed RAM of stages 3 and 4
+set it. Each output has twelve
 cascades of four stages, with two adders per stage. The difference adder is one bit wider than
 the stage input and the sum adder as wide as the sum, which makes 12 x 208 = 2,496 adder bits
 in carry chains (one LUT site per bit). An exact cascade built the same way (sums of 30, 33, 36
@@ -869,7 +870,8 @@ The four outputs take 68 DP16KD for the delay lines and 80 with their sine table
 delay lines (DELAY_FLOPS = 1) were measured before the block RAM form at 5,377 LUT sites and
 13,324 flip-flops per output.
 
-One output reaches 143.3 and 134.9 MHz out of context on placer seeds 1 and 2 against the
+In the default form one output reaches 131.5 MHz out of context on the flow's placer seed against
+the 127 MHz target. With every line in block RAM it reached 143.3 and 134.9 MHz on seeds 1 and 2 against the
 127 MHz target, and 142.0, 138.9 and 137.9 MHz on seeds 1 to 3 with its register bus copy
 (``reg_stage``) in front of it, so that the paths from the bus into the unit are timed too. The
 worst paths run from a mixer's operand register through its MULT18X18D to the product register

@@ -185,3 +185,21 @@ The full design was not rerun, so its LUT figure (about 63,300 if the saving car
 its routing are not checked. The seed runs used the same synthesized netlist and the commands of
 `flow/ooc/sense.sh` with `--seed` and `--threads 1` added. The fabric-register version gave
 117.52 MHz (flow seed, the fire path), 113.22, 124.15 and 122.64 MHz (seeds 2 to 4).
+
+Run 12 keeps the lines of stages 3 and 4 in distributed RAM, the default form since 2af31af.
+
+`flow/ooc/sense.sh` ran on that RTL (DELAY_BLOCK = 4'b0011) with the flow seed only:
+
+```
+Info: Max frequency for clock 'clk': 131.53 MHz (PASS at 127.00 MHz)
+Info: 	              DP16KD:      20/    208     9%
+Info: 	          MULT18X18D:      12/    156     7%
+Info: 	          TRELLIS_FF:    5042/  83640     6%
+Info: 	        TRELLIS_COMB:    6823/  83640     8%
+Info: 	        TRELLIS_RAMW:     144/  10455     1%
+```
+
+The worst path runs from the arc detector's fire_any through a carry chain and two LUT levels to
+the blank_in register, 7.60 ns. The form with stages 2 to 4 in distributed RAM (4'b0001) reached
+135.92 MHz in the same run. Placer seeds 2 and 3 and the run with the register bus copy were not
+run for either form.
