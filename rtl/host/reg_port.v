@@ -43,8 +43,6 @@ module reg_port #(
             busy      <= 1'b0;
             count     <= {CW{1'b0}};
             ack       <= 1'b0;
-            ack_tag   <= 1'b0;
-            ack_rdata <= 32'd0;
             reg_req   <= 1'b0;
             reg_we    <= 1'b0;
             reg_addr  <= 12'd0;
@@ -64,21 +62,28 @@ module reg_port #(
                 reg_we    <= we;
                 reg_addr  <= addr;
                 reg_wdata <= wdata;
-                ack_tag   <= tag;
                 busy      <= 1'b1;
                 count     <= {CW{1'b0}};
             end
 
-            // take the read data RD_LAT cycles after the strobe
+            // acknowledge RD_LAT cycles after the strobe
             if (busy) begin
                 count <= count + 1'b1;
                 if (count == LAST) begin
-                    ack_rdata <= reg_rdata;
                     ack       <= 1'b1;
                     busy      <= 1'b0;
                 end
             end
         end
+    end
+
+    // Keep the tag and read data out of the reset. The launch side takes them two of its own
+    // edges after it first saw the acknowledge, and a reset in between must not change them.
+    always @(posedge clk) begin
+        if (armed && req_seen && !ack && !busy)
+            ack_tag <= tag;
+        if (busy && count == LAST)
+            ack_rdata <= reg_rdata;
     end
 
 endmodule
