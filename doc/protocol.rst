@@ -141,8 +141,9 @@ Otherwise the osc domain counts 1024 osc cycles from the launch. At the nominal 
 takes under 0.5 us (two synchronizer stages each way at 47.46 MHz and 125 MHz), so the time-out
 fires only on a stopped or broken domain. When it fires:
 
-#. the osc reset controller asserts that domain's reset asynchronously, which clears every flop of
-   the domain, its half of the crossing included, and returns its registers to their reset values,
+#. the osc reset controller asserts that domain's reset asynchronously, which clears the domain's
+   half of the crossing (all but its tag and read data) and returns its registers to their reset
+   values,
 #. the engine drops its request and answers E_TIMEOUT, which is cached like any other outcome,
 #. the crossing is closed, and every later access to the domain gets E_CLOSED.
 

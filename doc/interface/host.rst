@@ -188,6 +188,9 @@ Domain faults
    Case                                    Outcome
    ======================================  ==================================================================
    access to a domain in reset             E_RESET at once, no effect.
+   domain reset during a READ              E_RESET, or OK with the value the register held when it was
+                                           read. A READ answered OK never carries a value that the reset
+                                           wrote.
    access to a domain with a flagged       E_CLOCK at once, no effect.
    clock
    clock stops during an access            E_TIMEOUT after 14.4 us to 19.4 us. The domain's reset is

@@ -250,6 +250,9 @@ address, 32-bit data, tag) is held in osc flops from before the request rises un
 request arrives. The target half issues ``reg_req`` for one cycle and captures ``reg_rdata``
 RD_LAT cycles after that strobe (the strobe cycle counts as 0), then raises the acknowledge with
 the read data and the tag held behind it. It drops the acknowledge when it sees the request low.
+The tag and the read data are kept through a reset of the target domain, because the osc side
+takes them two osc edges after its synchronizer first samples the acknowledge, and a reset in
+between must not change them.
 
 .. list-table:: Read latency parameters
    :header-rows: 1
@@ -297,7 +300,9 @@ domain has been seen in reset since the time-out, the clock is not flagged, the 
 reset, and the request and the synchronized acknowledge are both low. Until then every access to
 the domain is answered E_CLOSED.
 
-A target that enters reset during an access ends it at once with E_RESET. The target half comes
+A target that enters reset during an access ends it at once with E_RESET, unless the osc side's
+synchronizer has already sampled the acknowledge. The access is then answered OK with the value
+read before the reset. The target half comes
 out of every reset unarmed and takes a request only after it has seen the request low, so a
 request left high across a short reset is never executed. A strobe is therefore never issued
 while the domain is in reset, nor for an access that has already been answered. The
@@ -328,7 +333,8 @@ Resets
        An access waiting in clk_eth is answered E_RESET.
      - The session and the cache stay. Register values of the held domains are lost.
    * - ``rst_dp``, ``rst_loop``, ``rst_drv``
-     - Clears the target half of the crossing. An access in flight is answered E_RESET.
+     - Clears the target half of the crossing except its tag and read data. An access in flight
+       is answered E_RESET, or OK with the value read if its acknowledge reached osc first.
      - E_RESET until the osc side sees the domain out of reset, then the access executes.
    * - ``rst_sram``
      - Nothing in the engine. The trace unit answers commands with state 0 and records as
