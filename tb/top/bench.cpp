@@ -710,6 +710,19 @@ void Bench::step() {
   // reference family
   if (ref_.time_ps(ref_tick_) == t) {
     const int64_t i = ref_tick_++;
+
+    // lock after 16 reference periods, lost 3 periods after the reference stops
+    const bool locked = !ref_stopped_ ? i >= 16 * 42
+                                      : t - ref_stop_ps_ < static_cast<int64_t>(3 * 42 * kRefTickPs);
+
+    // Apply a change of LOCK just before the clock edges of this tick. A lock loss resets the
+    // drive divider at once, and in the same evaluation as a rising CLKOP edge it would leave a
+    // zero-width clk_drv pulse that the drive units count and the harness cannot see.
+    if (locked != r->rfg_top__DOT__reference_pll__DOT__LOCK) {
+      r->rfg_top__DOT__reference_pll__DOT__LOCK = locked;
+      top_->eval();
+    }
+
     const uint8_t op = (i % 4) < 2, os = (i % 12) < 6, os2 = (i % 24) < 12;
     dp_rise = os && !r->rfg_top__DOT__reference_pll__DOT__CLKOS;
     dp_fall = !os && r->rfg_top__DOT__reference_pll__DOT__CLKOS;
@@ -723,11 +736,6 @@ void Bench::step() {
       if (ref != top_->ref_clk) ref_last_edge_ps_ = t;
       top_->ref_clk = ref;
     }
-
-    // lock after 16 reference periods, lost 3 periods after the reference stops
-    const bool locked = !ref_stopped_ ? i >= 16 * 42
-                                      : t - ref_stop_ps_ < static_cast<int64_t>(3 * 42 * kRefTickPs);
-    r->rfg_top__DOT__reference_pll__DOT__LOCK = locked;
   }
 
   // oscillator
@@ -1425,6 +1433,26 @@ void Bench::write_after_reset(uint16_t address, uint32_t data) { access_after_re
 uint32_t Bench::read_after_reset(uint16_t address) {
   const Answer answer = access_after_reset(kRead, address, 0);
   return answer.status == kOk ? answer.data : 0;
+}
+
+Bench::Reply Bench::access(uint8_t opcode, uint16_t address, uint32_t data) {
+  const Answer answer = await(send_request(opcode, address, data));
+  return Reply{answer.status, answer.data};
+}
+
+Bench::Reply Bench::read_stopping_reference(uint16_t address, int64_t stop_after_ps, int64_t hold_ps) {
+  const uint16_t sequence = send_request(kRead, address, 0);
+  const int64_t stop_ps = now_ps_ + stop_after_ps;
+  while (now_ps_ < stop_ps && !answers_.count(sequence)) step();
+  if (!answers_.count(sequence)) stop_reference(true);
+  const Answer answer = await(sequence);
+  while (ref_stopped_ && now_ps_ < stop_ps + hold_ps) step();
+  stop_reference(false);
+  return Reply{answer.status, answer.data};
+}
+
+unsigned Bench::launch_tag(int target) const {
+  return (top_->rootp->FIXED(hub__DOT__tag) >> target) & 1u;
 }
 
 // ---------------------------------------------------------------------------

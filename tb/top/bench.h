@@ -139,6 +139,21 @@ class Bench {
   void write_after_reset(uint16_t address, uint32_t data);
   uint32_t read_after_reset(uint16_t address);
 
+  // a READ or WRITE whose refusal is returned rather than counted as a link error
+  struct Reply {
+    uint8_t status = 0xFF;
+    uint32_t data = 0;
+  };
+  Reply access(uint8_t opcode, uint16_t address, uint32_t data);
+
+  // a READ during which the reference stops stop_after_ps after the request frame is handed to
+  // the PHY, unless the answer comes first; it runs again once the answer is in and it has been
+  // stopped for hold_ps
+  Reply read_stopping_reference(uint16_t address, int64_t stop_after_ps, int64_t hold_ps);
+
+  // tag of the hub's latest launch to a register target (1 dp, 2 loop, 3 drv)
+  unsigned launch_tag(int target) const;
+
   // the calibration and trace requests of the host protocol; each returns the response status
   uint8_t cal_upload(int output, uint16_t first_index, const std::vector<uint32_t>& values);
   uint8_t cal_activate(int output);

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level testbench, CI subset: three scenarios in parallel
+# Top-level testbench, CI subset: four scenarios in parallel
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -15,7 +15,7 @@ tb/top/build.sh || { echo "top: build failed"; echo "0 passed, 1 failed"; exit 1
 
 out=build/tb/top
 [ -n "$coverage_dir" ] && out=$TOP_BUILD
-scenarios=(closed resets clocks)
+scenarios=(closed resets clocks reads)
 echo "top: running ${scenarios[*]}"
 pids=()
 for scenario in "${scenarios[@]}"; do

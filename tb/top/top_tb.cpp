@@ -743,6 +743,162 @@ void scenario_clocks(Tally& tally, uint32_t seed) {
 }
 
 
+// One register in each domain behind the reference PLL, with a value other than its reset value
+struct ReadTarget {
+  const char* name;
+  int target;  // hub target, 1 dp, 2 loop, 3 drv
+  uint16_t address;
+  uint32_t value;
+};
+
+// Answers of the swept reads, by the tag of their launch
+struct ReadCounts {
+  int ok[2] = {0, 0};
+  int reset[2] = {0, 0};
+  int refused = 0;
+  int wrong = 0;
+  int other = 0;
+  int lost = 0;
+};
+
+// Restart the reference, wait until dp, loop and drv are out of reset and write the register again
+bool restore_target(Bench& bench, const ReadTarget& t) {
+  bench.stop_reference(false);
+  const bool released = bench.run_until(
+      [&]() {
+        const Bench::Reply status = bench.access(kRead, kResetStatus, 0);
+        return status.status == kOk && (status.data & 0x700070u) == 0;
+      },
+      50.0);
+  if (!released) return false;
+
+  // drv answers E_CLOCK while the monitor still flags the drive clock held by the lock loss
+  for (int attempt = 0; attempt < 40; ++attempt) {
+    const Bench::Reply reply = bench.access(kWrite, t.address, t.value);
+    if (reply.status == kOk) return true;
+    if (reply.status != kResetError && reply.status != kClockError) return false;
+    bench.run_us(1.0);
+  }
+  return false;
+}
+
+// Read the register back until the hub's next launch to it will carry the given tag
+bool steer_tag(Bench& bench, const ReadTarget& t, unsigned tag) {
+  for (int attempt = 0; attempt < 40 && bench.launch_tag(t.target) == tag; ++attempt) {
+    const Bench::Reply reply = bench.access(kRead, t.address, 0);
+    if (reply.status == kClockError) bench.run_us(1.0);
+    else if (reply.status != kOk || reply.data != t.value) return false;
+  }
+  return bench.launch_tag(t.target) != tag;
+}
+
+// Read the register with the reference stopped delay_ps after the request, judge the answer and
+// bring the domains back
+uint8_t read_trial(Bench& bench, Tally& tally, const ReadTarget& t, int64_t delay_ps, unsigned tag,
+                   ReadCounts& counts) {
+  if (!steer_tag(bench, t, tag)) {
+    ++counts.lost;
+    tally.check(false, "reads %s: 0x%04x did not read back 0x%08x before the trial at %.0f ns", t.name,
+                t.address, t.value, delay_ps * 1e-3);
+  }
+
+  // Keep the reference stopped until the answer is in, and for at least 300 ns so that the lock
+  // loss always resets the domains, even after an answer that came first.
+  const unsigned before = bench.launch_tag(t.target);
+  const Bench::Reply reply = bench.read_stopping_reference(t.address, delay_ps, 300000);
+  const bool launched = bench.launch_tag(t.target) != before;
+  const unsigned launch = bench.launch_tag(t.target);
+
+  // judge the answer
+  const bool ok = reply.status == kOk;
+  if (ok) ++counts.ok[launch];
+  if (ok && reply.data != t.value) {
+    ++counts.wrong;
+    tally.check(false, "reads %s: 0x%04x, reference stopped %.0f ns after the request, tag %u: %s with 0x%08x, "
+                "0x%08x written", t.name, t.address, delay_ps * 1e-3, launch, status_name(reply.status), reply.data,
+                t.value);
+  } else if (reply.status == kResetError && launched) {
+    ++counts.reset[launch];
+  } else if (!launched && (reply.status == kResetError || reply.status == kClockError)) {
+    ++counts.refused;
+  } else if (!ok) {
+    ++counts.other;
+    tally.check(false, "reads %s: 0x%04x, reference stopped %.0f ns after the request, tag %u: %s%s", t.name,
+                t.address, delay_ps * 1e-3, launch, status_name(reply.status), launched ? "" : " before the launch");
+  }
+
+  if (!restore_target(bench, t)) {
+    ++counts.lost;
+    tally.check(false, "reads %s: 0x%04x not written again after the trial at %.0f ns", t.name, t.address,
+                delay_ps * 1e-3);
+  }
+  return reply.status;
+}
+
+// Find where the answer turns from E_RESET to OK, then sweep the stop across that point in 1 ns
+// steps, once with either tag at each step
+void sweep_reads(Bench& bench, Tally& tally, const ReadTarget& t) {
+  note(bench, "reads %s: 0x%04x = 0x%08x, searching for the stop time at which the answer turns OK", t.name,
+       t.address, t.value);
+  ReadCounts counts;
+  if (!restore_target(bench, t)) ++counts.lost;
+
+  // bracket the boundary, then halve
+  int64_t early = 0, late = 4000000;
+  const bool early_refused = read_trial(bench, tally, t, early, 1, counts) == kResetError;
+  const bool late_answered = read_trial(bench, tally, t, late, 1, counts) == kOk;
+  unsigned tag = 0;
+  while (late - early > 2000) {
+    const int64_t middle = (early + late) / 2;
+
+    // repeat a read refused on a clock flag left by the previous lock loss, which says nothing
+    uint8_t status = kClockError;
+    for (int attempt = 0; attempt < 4 && status == kClockError; ++attempt)
+      status = read_trial(bench, tally, t, middle, tag, counts);
+    (status == kOk ? late : early) = middle;
+    tag ^= 1u;
+  }
+
+  constexpr int64_t kSpan = 48000;
+  note(bench, "reads %s: answers turn OK near %.0f ns, sweeping %.0f to %.0f ns", t.name, late * 1e-3,
+       (late - kSpan) * 1e-3, (late + kSpan) * 1e-3);
+  for (int64_t delay = late - kSpan; delay <= late + kSpan; delay += 1000)
+    for (unsigned wanted : {0u, 1u}) read_trial(bench, tally, t, delay, wanted, counts);
+
+  const bool both = counts.ok[0] && counts.ok[1] && counts.reset[0] && counts.reset[1];
+  tally.check(early_refused && late_answered && both && counts.wrong == 0 && counts.other == 0 && counts.lost == 0,
+              "reads %s: 0x%04x around %.0f ns, tag 0 %d OK and %d E_RESET, tag 1 %d OK and %d E_RESET, %d refused "
+              "before the launch, %d with wrong data, %d other answers, %d not restored",
+              t.name, t.address, late * 1e-3, counts.ok[0], counts.reset[0], counts.ok[1], counts.reset[1],
+              counts.refused, counts.wrong, counts.other, counts.lost);
+}
+
+// Reads of dp, loop and drv registers while the reference PLL loses lock
+void scenario_reads(Tally& tally, uint32_t seed) {
+  Options options;
+  options.seed = seed;
+  Bench bench(options);
+  note(bench, "power-up, waiting for the clock monitor windows");
+  bench.run_until([&]() { return bench.now_us() >= 22.0; }, 22.0);
+  const bool trained = wait_trained(bench, 300.0);
+  const bool cleared = clear_safe_state(bench, 40.0);
+  tally.check(trained && cleared, "reads: lanes trained and safe state cleared at %.1f us", bench.now_us());
+
+  const ReadTarget targets[] = {{"dp", 1, sense_reg(1, 0x03), 0x2a5c3},
+                                {"loop", 2, loop_reg(2, 0x00), 0x89ea5467},
+                                {"drv", 3, drive_reg(3, 0x03), 0x5a3c1e}};
+
+  // The safe state stays latched from the first lock loss on. Its clear is refused until the
+  // lanes have trained again after each dp reset (about 100 us), and the reads do not need it.
+  for (const ReadTarget& t : targets) sweep_reads(bench, tally, t);
+
+  // train and clear once at the end
+  const bool back = wait_trained(bench, 300.0);
+  const bool clear = clear_safe_state(bench, 40.0);
+  tally.check(back && clear, "reads: lanes trained again and safe state cleared at %.1f us", bench.now_us());
+  report_interfaces(bench, tally);
+}
+
 // ---------------------------------------------------------------------------
 // Full-length scenarios
 // ---------------------------------------------------------------------------
@@ -947,6 +1103,8 @@ int main(int argc, char** argv) {
       scenario_resets(tally, seed);
     else if (scenario == "clocks")
       scenario_clocks(tally, seed);
+    else if (scenario == "reads")
+      scenario_reads(tally, seed);
     else if (scenario == "step" && argc > 4)
       scenario_step(tally, seed, std::atof(argv[3]), argv[4]);
     else if (scenario == "band" && argc > 5)
