@@ -29,8 +29,8 @@ fi
 echo "coverage: release check of RTL line coverage (limit $limit %), commit $commit"
 [ "$changed" -gt 0 ] && echo "coverage: $changed files under rtl, tb or model differ from $commit"
 
-# run the three CI scenarios with line coverage
-scenarios=(closed resets clocks)
+# run the four CI scenarios with line coverage
+scenarios=(closed resets clocks reads)
 mkdir -p "$out"
 if [ "${1:-}" != --merge-only ]; then
   rm -rf "$data"
@@ -125,7 +125,7 @@ verdict=$?
 touch "$out/uncovered.txt"
 
 # print the table and the least-covered files
-echo "coverage: lines of each RTL file hit by closed, resets and clocks (tb/primitives excluded)"
+echo "coverage: lines of each RTL file hit by closed, resets, clocks and reads (tb/primitives excluded)"
 sed 's/^/  /' "$out/table.txt"
 echo "coverage: files without line points are not elaborated in variant A or hold no procedural code"
 echo "coverage: least-covered files and their uncovered lines (annotated sources in $out/annotate)"

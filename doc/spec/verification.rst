@@ -153,10 +153,11 @@ the whole arc at the pins. The arc right after a reset is followed for 12 us.
 CI tests
 ~~~~~~~~
 
-``tb/top/run.sh`` builds the testbench (about 35 s) and runs three scenarios in parallel processes,
-each from power-up: the host clears the power-up safe state once every clock has been seen for a
-whole monitor window, uploads the four calibration tables (1536 words each) through the
-registers and activates them, and starts the four loops. The whole run takes under a minute.
+``tb/top/run.sh`` builds the testbench (about 35 s) and runs four scenarios in parallel processes,
+each from power-up. In ``closed``, ``resets`` and ``clocks`` the host clears the power-up safe
+state once every clock has been seen for a whole monitor window, uploads the four calibration
+tables (1536 words each) through the registers and activates them, and starts the four loops.
+``reads`` clears the safe state and uses the registers alone. The whole run takes under a minute.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +184,15 @@ registers and activates them, and starts the four loops. The whole run takes und
        bit clock stopped in turn and the reference stopped (R3, time to drive and rail enables low
        and gates floating, the lanes trained again after the reference returns, host clear after
        the restart)
+   * - ``reads``
+     - 7.7 ms
+     - a READ of a dp, a loop and a drv register (ARM_LEVEL of output 1, SETPOINT of loop 2,
+       PULSE_PERIOD of output 3, each holding a written value other than its reset value) with
+       the reference stopped during the access, so that the reference PLL's lock loss resets dp,
+       loop and drv. A halving search finds the stop time at which the answer turns from E_RESET
+       to OK, and a sweep from 48 ns before to 48 ns after it in 1 ns steps reads once with each
+       launch tag. Every OK answer must carry the written value, and each register must give OK
+       and E_RESET with both tags
 
 Every scenario ends with the table of interface comparison counts and a check that all of them
 are free of mismatches.
