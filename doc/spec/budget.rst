@@ -84,35 +84,35 @@ listed in the README's known issues with the measured figures of each image.
      - Measured
      - Within budget
    * - ADC lane receivers, gearboxes and lane training
-     - 5,796 / 0 / 0
+     - 5,803 / 0 / 0
      - yes
    * - Harmonic demodulators with arc detection
-     - 24,738 / 80 / 48
+     - 24,771 / 80 / 48
      - yes
    * - Calibration and power
-     - 10,602 / 12 / 32
+     - 10,596 / 12 / 32
      - yes
    * - Loops
-     - 12,453 / 0 / 16
-     - yes, 1,247 LUTs left for pulsed leveling
+     - 12,420 / 0 / 16
+     - yes, 1,280 LUTs left for pulsed leveling
    * - Drive serializers and rail PWM
-     - 3,278 / 0 / 0
+     - 3,281 / 0 / 0
      - yes
    * - Trace capture, SRAM controller and calibration store
-     - 2,927 / 1 / 0
+     - 2,911 / 1 / 0
      - yes
    * - Ethernet MAC, register and trace engine, flash update
-     - 4,961 / 6 / 0
+     - 4,995 / 6 / 0
      - yes
    * - Register crossings, safety, resets and top level
-     - 1,818 / 0 / 0
+     - 1,816 / 0 / 0
      - yes
    * - Total
-     - 66,573 / 99 / 96
+     - 66,593 / 99 / 96
      - yes, 79.6 % of the device's LUTs
 
 The measured figures are the unit report of the synthesis stage (``scripts/utilization.py
-units``) of the RTL of commit 2af31af. Variant B is not synthesized yet.
+units``) of the RTL of commit 9f94871. Variant B is not synthesized yet.
 
 Floorplan
 ~~~~~~~~~

@@ -48,10 +48,9 @@ checkout before the first run.
 
 ## Status
 
-The synthesis and place-and-route figures below were measured on the RTL of commit 2af31af, the
-coverage and four-state figures on e84bb3c to 8db917f (whose RTL differs only in the delay-line
-form that 2af31af selects, which gives the same results at every port), and `make test` (the CI
-command) passes on the tree of this README. Rows that name a run record come from the tree that record names.
+The synthesis and place-and-route figures below were measured on the RTL of commit 9f94871, the
+coverage figure on c04a47d and the four-state figure on ecad184 (both with the RTL of 9f94871),
+and `make test` (the CI command) passes on the tree of this README. Rows that name a run record come from the tree that record names.
 Variant B is specified and modelled; its image is not built.
 
 | Target | Status | Figure and run |
@@ -65,29 +64,31 @@ Variant B is specified and modelled; its image is not built.
 | Peak power after a 10 us or 100 us arc within 110 % of setpoint | met | RTL 100.4 to 100.7 % at 500 W (`runs/full`); model +0.53 % from 100 W to 1 kW, +2.4 % at 50 W (`runs/closed_loop`) |
 | Trace of 576 Mb/s with no record lost while the host reads at the gigabit line rate; SRAM traffic against its 70 % efficiency | met in the unit rate run | 575.5 Mb/s, 0 records lost, readout at 99.8 % of line rate, controller efficiency 83.5 %, SRAM busy 40.8 % of cycles (`runs/trace`); at the top level the CI scenario `closed` reads trace records through the MAC, engine and SRAM and checks them |
 | Calibration tables from the SRAM store, reloaded after a dp reset without the host | met | CI scenarios `closed` (CAL_UPLOAD and CAL_ACTIVATE) and `resets` (reload without the host) (`tb/top/run.sh`) |
-| Full register and trace engine with sessions, replay window and response cache; every protocol counterexample against the RTL; a resent write executes once | met | `tb/unit/host_engine` with the MAC, loss, duplication, reordering and bad FCS: 89 checks and 12 protocol cases to their end, the register traffic, domain resets and late-write time-out also at 52.7 and 71.3 MHz osc with each time-out 1024 osc periods (`runs/host_engine`) |
+| Full register and trace engine with sessions, replay window and response cache; every protocol counterexample against the RTL; a resent write executes once | met | `tb/unit/host_engine` with the MAC, loss, duplication, reordering and bad FCS: 89 checks and 12 protocol cases to their end, the register traffic, domain resets and late-write time-out also at 52.7 and 71.3 MHz osc with each time-out 1024 osc periods (`runs/host_engine`); READs of dp, loop and drv registers swept across a reset of their domain, every OK answer with the value read (CI scenario `reads`, `runs/register_crossing`) |
 | Flash update selects the golden image after an update interrupted at each step | met in simulation | `tb/unit/flash` (five interruptions judged by `scripts/check_boot.py`) and `tb/unit/flash_spec`; nothing on a board |
 | ADC lane alignment with DELAYF, trained at start-up and on request | met in simulation | `tb/unit/adc_train` (skewed lanes, edges of the range, stuck lanes, reversed bit order); all four ADCs trained at start-up in every top-level scenario |
-| Every clock met in the routed image, hold too, on the committed seed and one of three others | not met: the complete image routes, seven or eight clocks miss on each seed | `make pnr` at 2af31af on seeds 1 to 4, each from a fresh checkout: every arc routed; clk_dp 44.9 to 51.6 MHz against 94.92, clk_sram 55.4 to 64.3 against 100, clk_eth 72.7 to 76.9 against 125, clk_loop 40.7 to 45.7 against 47.46, clk_drv 72.5 to 79.2 against 81.38, clk_adc[1] 65.9 to 76.5 against 81.38; clk_osc 84.6 to 96.8 against 71.3 met (`runs/pnr` attempt 11, known issue 1) |
-| Hold checked in the routed image | met | `scripts/hold_check.py` on the four routed seeds of 2af31af: no hold violation (`runs/pnr` attempt 11) |
+| Every clock met in the routed image, hold too, on the committed seed and one of three others | not met: three of four seeds route, six or seven clocks miss on each | `make pnr` at 9f94871 on seeds 1 to 4 from a fresh clone: seeds 1, 2 and 4 routed, seed 3 stopped at the 4-hour limit with 12,539 arcs left; clk_dp 42.7 to 45.5 MHz against 94.92, clk_sram 54.0 to 59.7 against 100, clk_eth 77.1 to 83.0 against 125, rgmii_rxc 86.4 to 102.3 against 125, clk_loop 42.8 to 43.2 against 47.46, clk_drv 62.7 to 74.4 against 81.38, clk_adc[0] 69.1 and 77.3 against 81.38 on seeds 1 and 2; clk_osc 85.7 to 102.9 against 71.3 met (`runs/pnr` attempt 12, known issue 1) |
+| Hold checked in the routed image | met on the routed seeds | `scripts/hold_check.py` on seeds 1, 2 and 4 of 9f94871: no hold violation; seed 3 not routed, so not reported (`runs/pnr` attempt 12) |
 | Every port has its pin and I/O standard | met | every port bit in its bank and standard (`make lpf-check`); pack with no allow-unconstrained option |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 48 of 48 pairs within their bounds on each of the four routed seeds of 2af31af with the table of 831888b, which lists the ADC SPI outputs to their pins; the check fails an unlisted pair and a bound longer than one period of the faster clock (`tb/unit/flow_crossings`, `runs/pnr` attempt 11) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not met on seed 4 | 48 of 48 pairs within their bounds on seeds 1 and 2 of 9f94871; 47 of 48 on seed 4, where clk_drv to clk_osc takes 12.47 ns against 12.29 ns; seed 3 not routed (`runs/pnr` attempt 12, known issue 17); the check fails an unlisted pair and a bound longer than one period of the faster clock (`tb/unit/flow_crossings`) |
 | Host protocol and trace ring model-checked before their RTL | met for the protocol | four Murphi runs pass and 13 planted faults are each caught (`model/murphi`) |
-| Testbench line coverage of 90 % of the RTL's own lines | met | 90.7 % of 4,386 lines, generated sources left out (`scripts/coverage.sh`, `runs/coverage`) |
-| No unknown control output after reset in a four-state run | met | 44 checks in Icarus (`make fourstate`, `runs/fourstate`) |
-| Resource budget per unit | met for variant A | 66,573 LUT4 equivalents, 99 DP16KD, 96 MULT18X18D, every unit within its budget (specification, Resource budget; synthesis of the RTL of 2af31af) |
+| Testbench line coverage of 90 % of the RTL's own lines | met | 91.0 % of 4,394 lines with the four CI scenarios, generated sources left out (`scripts/coverage.sh` at c04a47d, `runs/coverage`) |
+| No unknown control output after reset in a four-state run | met | 44 checks in Icarus (`make fourstate` at ecad184, `runs/fourstate`) |
+| Resource budget per unit | met for variant A | 66,593 LUT4 equivalents, 99 DP16KD, 96 MULT18X18D, every unit within its budget (specification, Resource budget; synthesis of the RTL of 9f94871) |
 | Variant B within 5 % of the requirements' table in every column | not met | see known issue 6 |
 
 ## Known issues
 
 Each entry is a missed target, a failing test or a part not built, with its reason.
 
-1. **The complete image routes, but seven or eight clocks miss on every seed.** With the lines of
-   cascade stages 3 and 4 in distributed RAM (2af31af), `make pnr` routed every arc on seeds 1 to
-   4, with hold met and every crossing within its bound; clk_dp reaches 44.9 to 51.6 MHz against
-   94.92 MHz, clk_sram 55.4 to 64.3 against 100, clk_eth 72.7 to 76.9 against 125, clk_loop 40.7 to
-   45.7 against 47.46, clk_drv 72.5 to 79.2 against 81.38, rgmii_rxc 95.1 to 113.0 against 125, and
-   one or two ADC clocks 65.9 to 79.7 against 81.38 (`runs/pnr` attempt 11). The placement is for
+1. **The complete image routes, but six or seven clocks miss on every routed seed.** On the RTL of
+   9f94871, `make pnr` routed seeds 1, 2 and 4 with hold met. Seed 3 was stopped at the 4-hour
+   limit with 12,539 arcs left (router1 took 6,813 to 13,316 s on the others). clk_dp reaches 42.7
+   to 45.5 MHz against 94.92 MHz, clk_sram 54.0 to 59.7 against 100, clk_eth 77.1 to 83.0 against
+   125, rgmii_rxc 86.4 to 102.3 against 125, clk_loop 42.8 to 43.2 against 47.46, clk_drv 62.7 to
+   74.4 against 81.38, and clk_adc[0] 69.1 and 77.3 against 81.38 on seeds 1 and 2 (`runs/pnr`
+   attempt 12). Attempt 11, on the RTL of 2af31af, routed all four seeds with seven or eight
+   clocks missed by about the same amounts. The placement is for
    wire length alone, because with every delay line in block RAM no placement of the complete
    image routed (attempts 8 to 10). The critical paths of the routed seeds have not been read, and
    a timing-driven placement of the routable netlist has not been run; both are next. Before the
@@ -117,10 +118,11 @@ Each entry is a missed target, a failing test or a part not built, with its reas
    50 W start-up peak is +2.9 % in the model (open). Its budget misses the requirements' 5 %
    window in its LUT column: 70,600 LUT4 equivalents against at most 50,610
    (specification, Resource budget).
-7. **Area is above the requirements' estimate:** 66,573 LUT4 equivalents against 48,200 (1.38),
-   99 DP16KD against 110 and 96 MULT18X18D against 96 (synthesis of the RTL of 2af31af).
-   The demodulators take 24,738 LUT4 equivalents, 1.34 times their row, of which about 3,800 hold
-   the delay lines of cascade stages 3 and 4 in distributed RAM so that the image routes; the lane training makes the ADC unit 2.06 times its row; the loops are 1.64 times theirs after
+7. **Area is above the requirements' estimate:** 66,593 LUT4 equivalents against 48,200 (1.38),
+   99 DP16KD against 110 and 96 MULT18X18D against 96 (synthesis of the RTL of 9f94871).
+   The demodulators take 24,771 LUT4 equivalents, 1.35 times their row, of which about 3,800 hold
+   the delay lines of cascade stages 3 and 4 in distributed RAM so that the image routes. The
+   lane training makes the ADC unit 2.07 times its row, and the loops are 1.63 times theirs after
    their arithmetic was made sequential, which took 9 % off them.
 8. **TRIM.prop_shift = 0 is accepted but the loop's proportional correction then adds no
    damping** (R29, not fixed).
@@ -152,6 +154,16 @@ Each entry is a missed target, a failing test or a part not built, with its reas
 16. **The PHY management controller is not built:** mdc, mdio_out and mdio_oe are held low, so the
     PHY's settings, such as the RGMII internal delays that the interface assumes, come from its
     straps.
+17. **One crossing exceeds its bound on seed 4:** clk_drv to clk_osc takes 12.47 ns against one drv
+    period, 12.29 ns (11.93 and 12.19 ns on seeds 2 and 1). The path runs from `ack_tag` of the drv
+    target half through the hub's tag compare and acknowledge qualification, 6 to 8 LUT levels, to
+    the hub's osc flops. The tag loads RD_LAT + 1 drv cycles and two osc edges before the osc side
+    can use it, but no check covers that margin (`runs/pnr` attempt 12).
+18. **A lock loss of the reference PLL resets the drive clock divider at once,** and whether that
+    reset can cut a clk_drv pulse short on the device has not been examined. The top-level bench
+    applies a LOCK change apart from the clock edges of its tick, because a change in the same
+    evaluation as a rising edge gave a zero-width clk_drv pulse that the drive units counted
+    (`runs/register_crossing`).
 
 ## Layout
 

@@ -35,27 +35,37 @@ The counts of all instances of a module are merged.
 
 ## Result
 
-The figures are from commit 23ddf94, whose top-level testbench starts every scenario through the
-PHY model and checks the PHY reset pulse. The three scenarios passed. Generated sources
-(`sense_sine.v`, the sine table loaded in an `initial` block) are left out of the count.
+The figures are from commit c04a47d, whose RTL is that of the routed images of `runs/pnr`
+attempt 12 (9f94871) and whose top-level testbench adds the scenario `reads`. The four scenarios
+passed. Generated sources (`sense_sine.v`, the sine table loaded in an `initial` block) are left
+out of the count.
 
 ```
+coverage: merging closed resets clocks reads
 coverage: generated sources left out: rtl/sense/sense_sine.v
-  total                             4386    3976    90.7%
-coverage: PASS, total 90.7% meets the release limit of 90 % (release check, not CI)
+  total                             4394    4000    91.0%
+coverage: PASS, total 91.0% meets the release limit of 90 % (release check, not CI)
 ```
 
-The run before the PHY reset was timed in osc (commit cfb5c42) gave 3,959 of 4,371 lines, 90.6 %.
-An earlier run on that RTL without the flash, trace-status and clock-monitor checks gave 3,933 of
-4,371 lines, 89.98 %, and failed the limit. The per-file table is in `table.txt`.
+| Commit | Scenarios | Lines hit | Covered |
+|---|---|---|---|
+| cfb5c42 | closed, resets, clocks, before the PHY reset was timed in osc | 3,959 of 4,371 | 90.6 % |
+| 23ddf94 | closed, resets, clocks | 3,976 of 4,386 | 90.7 % |
+| c04a47d | closed, resets, clocks, reads | 4,000 of 4,394 | 91.0 % |
+
+An earlier run on the RTL of cfb5c42 without the flash, trace-status and clock-monitor checks gave
+3,933 of 4,371 lines, 89.98 %, and failed the limit. The 4,394 lines include the delay-line forms
+of `sense_stage.v` that the default of 2af31af selects (13 lines, 6 before) and the second block
+of `reg_port.v`. The `reads` scenario raised `reg_hub.v` from 63.1 % to 73.0 % with its E_RESET
+answers. The per-file table is in `table.txt`.
 
 ## Least-covered files
 
 | File | Covered | Uncovered lines | What they are |
 |---|---|---|---|
-| `host/reg_hub.v` | 63.1 % | 113-120, 133-138, 149-152, 245-256, 266-273, 289-298 | the error answers of the crossings (E_ADDRESS, E_RESET, E_CLOCK, E_TIMEOUT, E_CLOSED), which the CI scenarios never provoke; `tb/unit/host_engine` covers them |
-| `host/flash_update.v` | 75.7 % | 175-178, 239, 269-274, 321-329, 447, 469-554 | PROGRAM, VERIFY, COMMIT and the update rules, run only in `tb/unit/flash` |
-| `safety/safety.v` | 81.5 % | 103-106, 120, 220-234 | host resets and register reads that the scenarios do not issue |
+| `host/reg_hub.v` | 73.0 % | 113-120, 133-138, 149-152, 245-248, 266-273, 295-298 | the error answers that the CI scenarios never provoke (E_ADDRESS, E_RESET with the osc side held or a reset before the launch, E_CLOSED, E_TIMEOUT); `tb/unit/host_engine` runs them |
+| `host/flash_update.v` | 75.7 % | 175-178, 239, 269-274, 321-329, 447, 469-554, 568-582, 609-612 | PROGRAM, VERIFY, COMMIT and the update rules, run only in `tb/unit/flash` |
+| `safety/safety.v` | 81.5 % | 105-108, 122, 222-236 | host resets and register reads that the scenarios do not issue |
 | `adc/adc_train.v` | 81.6 % | 100-104, 182-190, 212-213, 224-229, 250-251 | training time-outs, failed trainings and host requests |
 | `adc/adc_regs.v` | 83.7 % | 92, 106-107, 160-173, 204-213, 234 | the host SPI commands and refusals |
-| `host/host_engine.v` | 84.0 % | 510-551, 575-589, 618-635, 679-685, 771-777, 822-831 | refusals (window, sequence, session), E_BUSY and E_RANGE answers and duplicate answers from the cache |
+| `host/host_engine.v` | 84.0 % | 515-556, 580-594, 623-640, 684-690, 776-782, 827-836 | refusals (window, sequence, session), E_BUSY and E_RANGE answers and duplicate answers from the cache |

@@ -42,9 +42,10 @@ these signals off `drv_en`, `rail_en`, `pwm_oe` and `drv` here.
 
 ## Result
 
-Run on commit 23ddf94, with the PHY reset timed in osc (`phy_rst_n` is low and known from time 0
-and stays low through the 40 us, because its pulse is 2^20 osc cycles). The same 44 checks passed
-on commit 2e00a54 with the same reset times.
+Run on commit ecad184, whose RTL is that of the routed images of `runs/pnr` attempt 12 (9f94871),
+with the PHY reset timed in osc (`phy_rst_n` is low and known from time 0 and stays low through the
+40 us, because its pulse is 2^20 osc cycles). The same 44 checks passed on commits 23ddf94 and
+2e00a54 with the same reset times.
 
 | Event | Time |
 |---|---|

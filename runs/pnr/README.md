@@ -304,4 +304,59 @@ complete image could not be routed (attempts 8 to 10). The critical paths of the
 yet; that reading, and a timing-driven placement now that the image routes, are the next steps.
 `hold_check.py` found no hold violation on any seed.
 
-`placement.png` still shows attempt 10's seed 1.
+## Attempt 12: the register crossing's tag and read data kept through a domain reset
+
+Commit 9f94871 takes `ack_tag` and `ack_rdata` of `reg_port` out of the domain reset
+(`runs/register_crossing`), which moves 33 flops per target half from asynchronous reset to plain
+enable. Nothing else changed. `make synth` and `make pnr` ran on seeds 1 to 4 from a fresh clone of
+9f94871 with an empty `build/`, through `scripts/seeds.sh`, with the default `PNR_TIMEOUT` of
+14,400 s. Synthesis gives 66,593 LUT4 equivalents (20 more than attempt 11), 59,492 FF, 99 DP16KD
+and 96 MULT18X18D.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_dp | 94.92 | 43.58 | 42.65 | not routed | 45.46 |
+| clk_sram | 100.00 | 54.03 | 59.72 | not routed | 59.04 |
+| clk_eth | 125.00 | 77.95 | 83.01 | not routed | 77.14 |
+| rgmii_rxc | 125.00 | 102.28 | 98.10 | not routed | 86.43 |
+| clk_drv | 81.38 | 74.40 | 62.69 | not routed | 72.47 |
+| clk_loop | 47.46 | 42.76 | 43.13 | not routed | 43.19 |
+| clk_adc[0] | 81.38 | 69.09 | 77.34 | not routed | 89.09 |
+| clk_adc[1] | 81.38 | 82.81 | 82.96 | not routed | 118.36 |
+| clk_adc[2] | 81.38 | 111.43 | 111.04 | not routed | 100.84 |
+| clk_adc[3] | 81.38 | 115.37 | 111.41 | not routed | 113.44 |
+| clk_osc | 71.30 | 102.87 | 92.53 | not routed | 85.66 |
+| Clocks missed | | 7 | 7 | | 6 |
+| Hold | | met | met | not reported | met |
+| Crossings within bound | | 48 of 48 | 48 of 48 | not reported | 47 of 48 |
+| Router1 time (s) | | 6,813 | 12,099 | stopped at 13,792 | 13,316 |
+| Wire after placement | | 677,944 | 683,555 | 676,936 | 690,935 |
+
+Seed 3 was stopped at the limit with 12,539 arcs left, so it has no timing, hold or crossing
+figures. Its check lines say so:
+
+```
+route A seed 3: nextpnr stopped after the limit of 14400 s (PNR_TIMEOUT), last router line: Info:     883000 |   306670     563610 |  539   461 |     12539|      12.48   13791.83|
+hold: FAIL, the log has no 'Routing complete' line, so no routed timing was reported
+```
+
+Seed 4 fails the crossing check on one pair:
+
+```
+FAIL clk_drv -> clk_osc: 12.47 ns, bound 12.29 ns (alive toggles, reset status, register crossings to osc)
+crossings: 47 passed, 1 failed
+```
+
+On seeds 1, 2 and 4 the worst path of that pair starts at `ack_tag` of the drv target half and
+ends at the hub's osc flops (`reply_word`, the request and state flops) through the tag compare
+and the acknowledge qualification, 6 to 8 LUT levels, 12.19, 11.93 and 12.47 ns. On seed 4 the
+first wire from the drv half to the hub takes 5.82 ns. The bound is one drv period by the table's
+rule. The tag cannot change while the osc side uses it, because it loads only at the strobe,
+RD_LAT + 1 drv cycles and two osc edges before the synchronized acknowledge lets the compare
+count, but that margin is not a check, and the pair stays a miss on seed 4.
+
+The clocks miss as in attempt 11, by about the same amounts. Router1 took longer on seeds 2 to 4
+than in attempt 11 (5,764 to 10,347 s there), and the default limit of 14,400 s for the whole
+nextpnr run stopped seed 3. `placement.png` shows seed 1 of this attempt, from its routed
+netlist (`scripts/placement_png.py`).
+
