@@ -1435,12 +1435,11 @@ uint32_t Bench::read_after_reset(uint16_t address) {
   return answer.status == kOk ? answer.data : 0;
 }
 
-Bench::Reply Bench::access(uint8_t opcode, uint16_t address, uint32_t data) {
-  const Answer answer = await(send_request(opcode, address, data));
-  return Reply{answer.status, answer.data};
+Bench::Answer Bench::access(uint8_t opcode, uint16_t address, uint32_t data) {
+  return await(send_request(opcode, address, data));
 }
 
-Bench::Reply Bench::read_stopping_reference(uint16_t address, int64_t stop_after_ps, int64_t hold_ps) {
+Bench::Answer Bench::read_stopping_reference(uint16_t address, int64_t stop_after_ps, int64_t hold_ps) {
   const uint16_t sequence = send_request(kRead, address, 0);
   const int64_t stop_ps = now_ps_ + stop_after_ps;
   while (now_ps_ < stop_ps && !answers_.count(sequence)) step();
@@ -1448,7 +1447,7 @@ Bench::Reply Bench::read_stopping_reference(uint16_t address, int64_t stop_after
   const Answer answer = await(sequence);
   while (ref_stopped_ && now_ps_ < stop_ps + hold_ps) step();
   stop_reference(false);
-  return Reply{answer.status, answer.data};
+  return answer;
 }
 
 unsigned Bench::launch_tag(int target) const {

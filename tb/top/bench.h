@@ -139,17 +139,20 @@ class Bench {
   void write_after_reset(uint16_t address, uint32_t data);
   uint32_t read_after_reset(uint16_t address);
 
-  // a READ or WRITE whose refusal is returned rather than counted as a link error
-  struct Reply {
-    uint8_t status = 0xFF;
+  // a response's status and data, and the body of a calibration or trace response
+  struct Answer {
+    uint8_t status = 0;
     uint32_t data = 0;
+    std::vector<uint8_t> body;
   };
-  Reply access(uint8_t opcode, uint16_t address, uint32_t data);
+
+  // a READ or WRITE whose refusal is returned rather than counted as a link error
+  Answer access(uint8_t opcode, uint16_t address, uint32_t data);
 
   // a READ during which the reference stops stop_after_ps after the request frame is handed to
   // the PHY, unless the answer comes first; it runs again once the answer is in and it has been
   // stopped for hold_ps
-  Reply read_stopping_reference(uint16_t address, int64_t stop_after_ps, int64_t hold_ps);
+  Answer read_stopping_reference(uint16_t address, int64_t stop_after_ps, int64_t hold_ps);
 
   // tag of the hub's latest launch to a register target (1 dp, 2 loop, 3 drv)
   unsigned launch_tag(int target) const;
@@ -223,12 +226,6 @@ class Bench {
     int parts = 1;
     int parts_seen = 0;
     int64_t deadline_ps = 0;
-  };
-
-  struct Answer {
-    uint8_t status = 0;
-    uint32_t data = 0;
-    std::vector<uint8_t> body;
   };
 
   void step();

@@ -764,17 +764,18 @@ struct ReadCounts {
 // Restart the reference, wait until dp, loop and drv are out of reset and write the register again
 bool restore_target(Bench& bench, const ReadTarget& t) {
   bench.stop_reference(false);
+  const uint32_t domains = (1u << kDpIndex) | (1u << kLoopIndex) | (1u << kDrvIndex);
   const bool released = bench.run_until(
       [&]() {
-        const Bench::Reply status = bench.access(kRead, kResetStatus, 0);
-        return status.status == kOk && (status.data & 0x700070u) == 0;
+        const Bench::Answer status = bench.access(kRead, kResetStatus, 0);
+        return status.status == kOk && (status.data & (domains | domains << 16)) == 0;
       },
       50.0);
   if (!released) return false;
 
   // drv answers E_CLOCK while the monitor still flags the drive clock held by the lock loss
   for (int attempt = 0; attempt < 40; ++attempt) {
-    const Bench::Reply reply = bench.access(kWrite, t.address, t.value);
+    const Bench::Answer reply = bench.access(kWrite, t.address, t.value);
     if (reply.status == kOk) return true;
     if (reply.status != kResetError && reply.status != kClockError) return false;
     bench.run_us(1.0);
@@ -785,7 +786,7 @@ bool restore_target(Bench& bench, const ReadTarget& t) {
 // Read the register back until the hub's next launch to it will carry the given tag
 bool steer_tag(Bench& bench, const ReadTarget& t, unsigned tag) {
   for (int attempt = 0; attempt < 40 && bench.launch_tag(t.target) == tag; ++attempt) {
-    const Bench::Reply reply = bench.access(kRead, t.address, 0);
+    const Bench::Answer reply = bench.access(kRead, t.address, 0);
     if (reply.status == kClockError) bench.run_us(1.0);
     else if (reply.status != kOk || reply.data != t.value) return false;
   }
@@ -805,7 +806,7 @@ uint8_t read_trial(Bench& bench, Tally& tally, const ReadTarget& t, int64_t dela
   // Keep the reference stopped until the answer is in, and for at least 300 ns so that the lock
   // loss always resets the domains, even after an answer that came first.
   const unsigned before = bench.launch_tag(t.target);
-  const Bench::Reply reply = bench.read_stopping_reference(t.address, delay_ps, 300000);
+  const Bench::Answer reply = bench.read_stopping_reference(t.address, delay_ps, 300000);
   const bool launched = bench.launch_tag(t.target) != before;
   const unsigned launch = bench.launch_tag(t.target);
 
